@@ -1,0 +1,146 @@
+Design review
+=============
+
+The architecture was read against the requirements before any RTL was
+written, by working concrete cases through it and recomputing its budgets.
+Each row gives the failing case, its severity, the change made (or why none
+was needed) and the testbench run or layout run that covers it. Testbench
+runs are named as in the verification plan. Rows R1 to R11 come from the
+first reading and C1 to C4 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 28 23
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With one-pulse blocks at three cycles a pulse, the next block's
+       medians reach the hold registers while the combiner still compares
+       the previous peak against them (peak 120 at tap 30, OFFSET 16, the
+       next block lifts tap 12 to 106, and tap 12 is reported).
+     - high
+     - ``BLOCK_LEN`` is accepted from 8 to 1,024, so block ends are at
+       least 24 cycles apart, and other values end with ``apb_slverr``.
+     - ``limits`` (write of 7 rejected), ``readback`` (back-to-back
+       8-pulse blocks, every result checked)
+   * - R2
+     - A new ``CLIP`` reaches the lanes one cycle after beat 0 of the new
+       block is clipped, because the block start is known only in S1.
+     - high
+     - Each lane holds a registered copy of the programmed level and
+       switches to it on the block-start bit that travels with the
+       polarity in S2.
+     - ``registers`` (``CLIP`` and ``OFFSET`` changed in mid-traffic)
+   * - R3
+     - Fourteen APB reads take longer than a short block, so the 48
+       medians can't be read as one set, and the result count changed
+       after the medians.
+     - medium
+     - A readback copy that stops at a block boundary while ``FREEZE`` is
+       set, with its own sequence count.
+     - ``readback``
+   * - R4
+     - A feedthrough built as a west capture register chained to an east
+       register delays the stream by two cycles.
+     - medium
+     - One register per stream bit at the east edge, loaded from the west
+       pin. The west capture register for the datapath is separate.
+     - Stream assertion in every run
+   * - R5
+     - A core reset of one instance held the stream low and cut it for
+       every instance east of it.
+     - medium
+     - The feedthrough registers have no reset.
+     - ``core_reset`` (stream assertion active through the reset)
+   * - R6
+     - An APB write cut by a short core reset could take effect after the
+       reset and still end with ``apb_slverr``.
+     - medium
+     - The ``pclk`` side holds a core-in-reset flag that is set by
+       ``rst_n`` and cleared only after the core tree has released. After
+       its reset the ``clk`` side serves a request only once it has seen
+       the request low and the flag set and cleared.
+     - ``core_reset`` (short resets of several widths during writes)
+   * - R7
+     - One early pulse lost a whole block, and an early pulse that carried
+       the strobe never started its block.
+     - medium
+     - A rejected pulse counts as a pulse of its block, and its strobe
+       still starts a block.
+     - ``sequencing``
+   * - R8
+     - The magnitude stage needs about 765 ps of logic plus 153 ps of flop
+       overhead, uncertainty and OCV with LVT flops, against 801 ps.
+     - medium
+     - The magnitude is split over two stages. Every stage is held to about
+       13 LVT gate levels.
+     - Trial placement at the slow corner, worst path per stage in the
+       run records
+   * - R9
+     - Clock gates under a hand-built H-tree exceed the 80 ps skew limit.
+     - medium
+     - A placed trunk to the centre only, and the tree builder balances
+       every net below it, gated or not.
+     - Skew and insertion measurement on the first clock tree
+   * - R10
+     - An outline sized from synthesized area ends at 63 to 72%
+       utilization once scan, the tree and repair are added.
+     - medium
+     - The outline is set from the first full pass's routed cell area at
+       58%.
+     - Utilization check on the routed design at RTL freeze
+   * - R11
+     - The whole IR-drop limit was given to the block, although the drops
+       of the block and of the chip's grid add.
+     - medium
+     - The block is held to half the limit from feed points at the chip's
+       strap pitch, and the integration notes leave the other half to the
+       chip.
+     - Sign-off IR-drop check with those feed points as sources
+   * - C1
+     - With ``BLOCK_LEN`` 8, the eighth pulse comes one cycle early and is
+       rejected. It ends the block but has no beats, so no group reaches
+       the compressor with the last-pulse mark and the block gives no
+       result.
+     - high
+     - A block whose last pulse is rejected runs a pulse of zero samples,
+       marked as last, right after the accepted pulse's beats. Pulses that
+       start during it are rejected.
+     - ``sequencing`` (last pulse one and two cycles early)
+   * - C2
+     - ``rst_n`` falls just before a ``pclk`` edge while a read waits for
+       its answer. The asynchronously set flag reaches the state flop and
+       the ``apb_ready`` flop on different sides of the edge, and the bus
+       hangs.
+     - high
+     - The bridge reads the flag only through two further ``pclk`` flops,
+       and the ``clk`` side waits until that copy has set and cleared.
+     - Sign-off crossing check on the netlist (the flag chain as a
+       synchronizer), and ``core_reset``
+   * - C3
+     - A history clear taken between the medians of group 0 and group 1
+       gives a result whose taps 16 to 47 come from an empty history.
+     - medium
+     - A clear that arrives during a block end is held until the last
+       group's median is taken.
+     - ``readback`` (clear near a block end)
+   * - C4
+     - Releasing ``FREEZE`` just after group 0 of a block reaches the copy
+       leaves the copy with group 0 of one block and groups 1 and 2 of
+       another, under the old sequence count.
+     - medium
+     - The copy samples ``FREEZE`` when group 0 arrives and uses that value
+       for all groups of the block.
+     - ``readback`` (freeze released and set in mid-update)
+
+The readings also confirmed, by arithmetic, the 18-bit sum (at most
+130,048), the nine-bit flip of -128, the 16-bit magnitude and codes 0 to
+207, the three-cycle spacing of each accumulator's read and write at a
+block end, the pin counts against the edge pitches, the stream wire delay
+across the width, hold across the abutment with minimum delays of 0, and
+the crossing bounds. Clock insertion on both kits is tight against its
+limit and is measured on the first tree.

@@ -1,0 +1,271 @@
+Pujili-CORR design plan
+=======================
+
+Pujili-CORR is the scrambled-timestamp-sequence (STS) correlator of one
+UWB receive chain. It accumulates each pulse of a block over a 48-tap
+window, keeps the log-compressed magnitude of the last five blocks per tap,
+and reports the per-tap median, the peak and the earliest tap near the peak.
+One SystemVerilog RTL (top module ``sts_corr``) is hardened twice, as an
+arrayable hard macro without memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Product
+     - Kit
+     - Core clock
+     - Pulse rate
+     - Cycles a pulse
+     - Instances
+   * - Handset ranging SoC
+     - ASAP7
+     - 1.248 GHz (801 ps)
+     - 249.6 MHz (HPRF)
+     - 5
+     - 4, one per receive chain
+   * - Car-access anchor
+     - IHP SG13G2
+     - 187.2 MHz (5.341 ns)
+     - 62.4 MHz (BPRF)
+     - 3
+     - 2
+
+The ports, registers and every rule that a user sees are in the interface
+document. This plan covers how the block is built: the pipeline, the
+arithmetic widths, the floorplan, the clocks and the budgets.
+
+Data flow
+---------
+
+A pulse is three beats on consecutive cycles. Beat g carries taps 16g to
+16g + 15, so lane l serves taps l, l + 16 and l + 32, one per beat. Every
+per-tap resource is built as 16 lanes by 3 tap groups, and the datapath
+works in beat order: a block end passes through the compressor, the history
+and the median one group per cycle, in the same three cycles in which the
+next pulse starts its sums. Only the combiner sees all 48 taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 74
+
+   * - Stage
+     - Unit
+     - Work
+   * - S1
+     - ``corr_input``
+     - Capture the sample bus and ``smp_first`` at the south edge and the
+       stream at the west edge.
+   * - S2
+     - ``corr_ctrl``, ``corr_clip``
+     - Accept or reject the pulse, send registered per-lane copies of the
+       beat controls east, flip the sample at nine bits and saturate it to
+       the block's CLIP.
+   * - S3
+     - ``corr_accum``
+     - Add the clipped sample to the beat's group (from zero on the block's
+       first accumulated pulse) and write it back under the group's clock
+       gate.
+   * - S4
+     - ``corr_compress``
+     - On a block's last pulse, take the absolute values of the final sums.
+   * - S5
+     - ``corr_compress``
+     - Larger plus a quarter of the smaller, shifted right by two.
+   * - S6
+     - ``corr_compress``
+     - Leading one and the 8-bit log code.
+   * - S7
+     - ``corr_history``
+     - Write the code into the current row of its tap (five rows,
+       circular).
+   * - S8, S9
+     - ``corr_median``
+     - Median of five for the group just written, 16 taps a cycle, into
+       the hold registers.
+   * - S10, S11
+     - ``corr_combine``
+     - Peak of 16 with its tap, then the running peak over the groups.
+   * - S12, S13
+     - ``corr_combine``
+     - Threshold (peak less OFFSET, floored at 0) and the lowest tap at or
+       above it.
+   * - S14
+     - ``corr_combine``
+     - Result registers at the north edge.
+
+With the block's last beat in cycle c, group 2 enters S1 at the end of
+cycle c and the result leaves in cycle c + 14, against the 26 allowed. No
+spare stage is kept: the feedthrough is fixed at one cycle and the result
+latency is already inside its limit, so port timing and long paths are met
+by placement and by splitting logic inside the stages.
+
+The remaining units are ``corr_stream`` (the feedthrough registers),
+``corr_apb`` (the APB bridge in the ``pclk`` domain), ``corr_regs`` (the
+registers and the readback copy in the ``clk`` domain) and the wrappers
+``corr_clock_gate`` (one file per kit, instantiating the kit's gate),
+``corr_sync`` and ``corr_reset_sync``.
+
+Arithmetic
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Range
+     - Width
+   * - Flipped sample
+     - -128 to +128 (-128 inverted)
+     - 9 bits signed
+   * - Clipped sample
+     - -127 to +127
+     - 8 bits signed
+   * - Tap sum, 1,024 pulses
+     - at most 1,024 x 127 = 130,048 in size
+     - 18 bits signed
+   * - max + floor(min / 4)
+     - at most 130,048 + 32,512 = 162,560
+     - 18 bits
+   * - Magnitude after the shift
+     - at most 40,640
+     - 16 bits
+   * - Log code
+     - 0 to 207 (exponent 12 and mantissa 15 at most)
+     - 8 bits
+
+A sum can't wrap while CLIP is at most 127 and a block at most 1,024
+pulses, which the registers enforce. The code rises with the magnitude, so
+the median, the peak and the threshold compare codes directly.
+
+The combiner reads the hold registers until S13 of a block. The next block
+ends at least 3 x ``BLOCK_LEN`` cycles later at one pulse every three
+cycles, and its group 0 reaches the hold registers 6 cycles after its own
+last beat. The hold registers therefore stay stable for the combiner if
+3 x ``BLOCK_LEN`` + 6 > 13. The floor of 8 pulses keeps that with room.
+
+Floorplan
+---------
+
+The outline follows the data flow. Samples enter along the whole south
+edge in lane order, lane 0 at the west, so each lane's 16 input bits sit
+under its own column. The lanes stand as columns from west to east, each
+holding its clip, accumulators, compressor, history and median from south
+to north. The combiner, the hold and readback registers, the result
+registers, the APB bridge and the register file form a band along the
+north edge, where their pins are. The control unit and the stream capture
+register sit at the south-west beside the clock and stream pins, and the
+feedthrough registers at the east edge, level with the stream pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ASAP7
+     - IHP SG13G2
+   * - Pins, north and south
+     - M5
+     - Metal2
+   * - Pins, west and east
+     - M4, identical offsets
+     - Metal3, identical offsets
+   * - Signal layers
+     - M1 to M6
+     - Metal1 to Metal4
+   * - Power grid
+     - M1 and M2 rails, M5 and M6 straps
+     - Metal1 rails, Metal5 and TopMetal1 straps
+   * - Left to the chip
+     - M7 and above
+     - TopMetal2
+
+The outline is 1.2 times as tall as wide at 58% utilization. Scan, the
+clock tree and repair add 8 to 24% (ASAP7) and 15 to 20% (IHP) to the
+synthesized area, so until the RTL is frozen the floorplan script derives
+the core from the synthesized area times an expected growth, and prints
+the derivation. At RTL freeze the outline is fixed from the first full
+pass's routed cell area and joins the limits.
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south-west corner, where the chip's clock spine runs
+under the row. ``pclk`` is asynchronous to it. The two domains meet only in
+the APB bridge, which passes each transfer by a four-phase handshake
+through two-flop synchronizers. Address, write data and read data are held
+stable while the request or the acknowledge crosses, which makes them
+qualified crossings.
+
+Each reset is asserted asynchronously only in its two-flop synchronizer.
+Every other flop has a synchronous reset or none, because ASAP7's scan
+flops have no reset pin. The synchronized core reset is spread by a
+registered tree with per-lane copies. In shift mode ``scan_mode`` bypasses
+the synchronizers.
+
+Clock gates sit per lane and tap group over the accumulators, per lane and
+row over the history, and per lane over the median hold registers. Each
+takes ``scan_en`` as its test enable.
+
+The clock tree is a placed trunk from the south-west pin to the centre of
+the core, with the tree builder balancing every net below it, gated or not.
+The west capture register and the east feedthrough register sit at
+opposite edges and must be clocked within 30 ps (ASAP7) or 0.25 ns (IHP)
+of each other.
+
+Power grid
+----------
+
+The grid is fed where the chip's straps cross the block's top straps. The
+drops of the block and of the chip's grid add, so the requirement (3% per
+rail on ASAP7, 2% on IHP) is shared equally, and the block is held to 1.5%
+and 1.0% from feed points at the chip's strap pitch.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ASAP7
+     - IHP SG13G2
+   * - Period, functional mode
+     - 801 ps
+     - 5.341 ns
+   * - Uncertainty, setup and hold
+     - 24 ps, 8 ps
+     - 160 ps, 50 ps
+   * - South input delay, time left inside
+     - 440 ps, 337 ps
+     - 2.94 ns, 2.24 ns
+   * - West input and east output delay
+     - 320 ps each
+     - 2.14 ns each
+   * - North output delay
+     - 360 ps
+     - 2.40 ns
+   * - APB delays, in and out
+     - 45% of 4 ns
+     - 45% of 20 ns
+   * - Insertion, skew, port registers
+     - 350, 80, 30 ps
+     - 2.7, 0.6, 0.25 ns
+   * - Static IR drop, block's share
+     - 1.5% per rail
+     - 1.0% per rail
+   * - SLVT share
+     - 25% of cells at most
+     - 
+
+The time left inside is the period less the input delay and the setup
+uncertainty. Port delays count from the mean clock arrival at the
+registers, so two abutted instances meet if the east output path and the
+west input path each take no more than the 320 ps (2.14 ns) that the
+neighbour assumes. Both paths are one register and a buffered wire.
+
+A register-to-register stage at 801 ps keeps about 640 ps for logic and
+wire once the 24 ps of uncertainty, about 90 ps of clock-to-output and
+setup of an LVT scan flop and 5% OCV are taken off. The stages are sized
+for about 13 LVT gate levels (about 520 ps at the slow corner), which
+leaves room for wire and for a clock gate's delay on the launch side. Flops
+are LVT, and SLVT is kept for the few paths that repair can't fix
+otherwise.
