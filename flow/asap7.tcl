@@ -1,0 +1,97 @@
+# ASAP7 settings
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set rc_script $platform_dir/setRC.tcl
+
+# LVT comes first, so flops, clock buffers and ties are LVT
+set vt_flavors {L R SL}
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach {corner tag} {slow SS fast FF} {
+  set libs($corner) {}
+  foreach vt $vt_flavors {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      lappend libs($corner) [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*]] 0]
+    }
+  }
+}
+set supply_nets {VDD VSS}
+
+# synthesis
+set synth_vts {L R}
+set synth_libs {}
+foreach file $libs(slow) {
+  foreach vt $synth_vts {
+    if {[string match *_${vt}VT_* $file]} {
+      lappend synth_libs $file
+    }
+  }
+}
+# DFFHQx4 has no scan twin, and SDF and latch cells are for the layout to place.
+# The kit's RVT fast library lacks arcs of XOR2 and XNOR2 that the slow one has, so hold could not be timed through them.
+set synth_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+  DFFHQx4_* DFFLQ* SDF* DHL* DLL*
+  DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R
+}
+set tie_high {TIEHIx1_ASAP7_75t_L H}
+set tie_low {TIELOx1_ASAP7_75t_L L}
+
+# floorplan
+set site asap7sc7p5t
+set growth 1.15
+# The core spans whole pairs of M1 tracks and sites (0.108) and of rows (0.54), and its corner sits on them too.
+set snap_x 0.108
+set snap_y 0.54
+set core_margin {1.08 1.08}
+set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set tap_cell TAPCELL_ASAP7_75t_L
+# Rows are staggered, so taps 40 um apart put a tap every 40 um along each well, and every cell within 20 um of one, against the kit's 30.
+set tap_distance 40
+
+# pins
+set pin_layer_north_south M5
+set pin_layer_west_east M4
+
+# power grid
+set rail_layers {M1 M2}
+set rail_width 0.018
+set strap_pitch 10.8
+set straps {
+  M5 {width 0.12 spacing 0.072 offset 0.3}
+  M6 {width 0.288 spacing 0.096 offset 0.513}
+}
+set grid_connects {{M1 M2} {M2 M5} {M5 M6}}
+set grid_pin_layer M6
+
+# scan
+set scan_map {
+  {^DFFHQNx([123])_ASAP7_75t_(L|R|SL)$} {SDFHx\1_ASAP7_75t_\2}
+}
+set scan_enable_pin SE
+set scan_in_pin SI
+set scan_out_pin QN
+set scan_inverts 1
+
+# placement
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7* XOR2x*_ASAP7_75t_R XNOR2x*_ASAP7_75t_R
+  DFFHQx4_* DFFLQ* DHL* DLL*
+  DFF*_ASAP7_75t_R SDF*_ASAP7_75t_R ICG*_ASAP7_75t_R
+  DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL
+}
+set density_margin 0.08
+
+# repair
+# SLVT is freed only for a second setup pass, where LVT and RVT leave the clock missed.
+set fast_vt_cells {*_ASAP7_75t_SL}
+set fast_vt_limit 0.25
+# library time unit is the picosecond
+set setup_target -40

@@ -1,0 +1,223 @@
+# Steps common to the layout flow
+
+set flow_dir [file dirname [file normalize [info script]]]
+set kit $::env(KIT)
+set build_dir $::env(BUILD_DIR)
+set sdc_file $::env(SDC_FILE)
+source $flow_dir/design.tcl
+source $flow_dir/$kit.tcl
+file mkdir $build_dir/reports
+
+proc progress {text} {
+  puts "FLOW: $text"
+}
+
+# Run a stage hook of the tool setup, if it has one
+proc run_hook {name} {
+  if {![info exists ::env(FLOW_HOOKS)]} {
+    return
+  }
+  set hook $::env(FLOW_HOOKS)/$name.tcl
+  if {[file exists $hook]} {
+    progress "hook $name"
+    uplevel #0 [list source $hook]
+  }
+}
+
+# Read the Liberty views of both corners
+proc read_views {} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    foreach file $::libs($corner) {
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Read the constraints; a warning of the reader is an error
+proc read_constraints {} {
+  tee -variable sdc_log [list read_sdc $::sdc_file]
+  set warnings [regexp -all -line -inline {^.*(?:WARNING|Warning).*$} $sdc_log]
+  if {[llength $warnings] > 0} {
+    error "constraints $::sdc_file: [llength $warnings] warnings while reading:\n[join $warnings \n]"
+  }
+
+  source $::rc_script
+  set_dont_use $::place_dont_use
+  if {[llength $::fast_vt_cells] > 0} {
+    set_dont_use $::fast_vt_cells
+  }
+}
+
+# Fail on any gap that check_setup finds
+proc check_constraints {} {
+  tee -variable setup_log [list check_setup -verbose]
+  set findings [regexp -all -line -inline {^.*(?:WARNING|Warning|Error|ERROR).*$} $setup_log]
+  if {[llength $findings] > 0} {
+    error "check_setup: [llength $findings] findings:\n[join $findings \n]"
+  }
+  progress "check_setup clean"
+}
+
+# Load a saved stage with its constraints
+proc load_stage {name} {
+  read_views
+  read_db $::build_dir/$name.odb
+  read_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Fail on a supply pin that is on no net, or on a net of the wrong kind
+proc check_supply_pins {} {
+  set faults {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend faults "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] supply pins unconnected: [lrange $faults 0 19]"
+  }
+  progress "every supply pin is connected"
+}
+
+# Check that each supply net is one connected grid
+proc check_grid {args} {
+  foreach net $::supply_nets {
+    check_power_grid -net $net {*}$args
+  }
+  progress "grid connected on $::supply_nets"
+}
+
+# Fail on a macro that lies outside the core, off the grid or on another one
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isPlaced]
+        || [$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+        || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]
+        || [$box xMin] % $grid != 0 || [$box yMin] % $grid != 0} {
+      error "macro [$inst getName] is not placed legally"
+    }
+    foreach other $macros {
+      if {$other ne $inst && [$box overlaps [$other getBBox]]} {
+        error "macros [$inst getName] and [$other getName] overlap"
+      }
+    }
+  }
+  progress "[llength $macros] macros, all legal"
+}
+
+# Count cells and area, leaving out taps and fill
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0
+  set area 0.0
+  set fast_vt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE"} {
+      continue
+    }
+    incr cells
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    foreach pattern $::fast_vt_cells {
+      if {[string match $pattern [$master getName]]} {
+        incr fast_vt
+      }
+    }
+  }
+  set flops [llength [all_registers -edge_triggered -cells]]
+  return [dict create cells $cells area $area flops $flops fast_vt $fast_vt]
+}
+
+# Area of every placed cell over the core, taps included
+proc utilization {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  set core [$block getCoreArea]
+  return [expr {$area / ([$core dx] * double([$core dy]))}]
+}
+
+# Write the stage's figures and save its database
+proc save_stage {name} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set figures [cell_figures]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set report [open $::build_dir/reports/$name.figures w]
+  puts $report "stage $name"
+  puts $report "kit $::kit"
+  puts $report "cells [dict get $figures cells]"
+  puts $report "flops [dict get $figures flops]"
+  puts $report [format "cell_area_um2 %.2f" [dict get $figures area]]
+  if {[dict get $figures cells] > 0} {
+    puts $report [format "fast_vt_share %.4f" \
+      [expr {double([dict get $figures fast_vt]) / [dict get $figures cells]}]]
+  }
+  puts $report [format "die_um %.3f %.3f" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+  puts $report [format "core_um %.3f %.3f" [expr {double([$core dx]) / $dbu}] [expr {double([$core dy]) / $dbu}]]
+  if {[$core dx] > 0} {
+    puts $report [format "utilization %.4f" [utilization]]
+  }
+  if {[info exists ::timing_figures]} {
+    foreach {key value} $::timing_figures {
+      puts $report "$key $value"
+    }
+  }
+  close $report
+  write_db $::build_dir/$name.odb
+  write_def $::build_dir/$name.def
+  progress "saved $name ([dict get $figures cells] cells, [format %.1f [dict get $figures area]] um2)"
+}
+
+# Time the slow corner for setup and the fast one for hold
+proc report_timing_figures {name} {
+  estimate_parasitics -placement
+  set wns [worst_slack -max -corner slow]
+  set tns [total_negative_slack -max -corner slow]
+  set hold [worst_slack -min -corner fast]
+  set ::timing_figures [list setup_wns $wns setup_tns $tns hold_wns $hold]
+  set report $::build_dir/reports/$name.timing
+  close [open $report w]
+  foreach command {
+    {report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance input_pin fanout} -digits 3}
+    {report_checks -corner fast -path_delay min -group_path_count 3 -digits 3}
+    {report_tns -digits 3}
+    {report_wns -digits 3}
+    {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  } {
+    tee -file $report -append -quiet $command
+  }
+  progress [format "%s: setup WNS %.3f TNS %.1f (slow), hold WNS %.3f (fast)" $name $wns $tns $hold]
+}
+
+# Tie every supply pin to its net
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  global_connect
+}

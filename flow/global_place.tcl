@@ -1,0 +1,164 @@
+# Global placement
+
+source [file join [file dirname [info script]] common.tcl]
+
+load_stage 2_4_scan_swap
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+connect_supplies
+check_supply_pins
+check_macros
+
+# Put a flop in the given row, at the first free site from one end
+proc place_at_edge {inst side row_index} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set rows [lsort -integer -index 1 [lmap row [$block getRows] {list $row [lindex [$row getOrigin] 1]}]]
+  set row [lindex $rows $row_index 0]
+  lassign [$row getOrigin] row_x row_y
+  set site_width [[$row getSite] getWidth]
+  set row_end [expr {$row_x + [$row getSiteCount] * $site_width}]
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set taken {}
+  foreach other [$block getInsts] {
+    if {[$other isPlaced] && $other ne $inst} {
+      set box [$other getBBox]
+      if {[$box yMin] < $row_y + $height && [$box yMax] > $row_y} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  if {$side eq "west"} {
+    set x $row_x
+    set step $site_width
+  } else {
+    set x [expr {$row_end - $width - ($row_end - $width - $row_x) % $site_width}]
+    set step -$site_width
+  }
+  while {$x >= $row_x && $x + $width <= $row_end} {
+    set free 1
+    foreach span $taken {
+      if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $row_y
+      $inst setPlacementStatus FIRM
+      return [format "%.3f %.3f" [expr {double($x) / $dbu}] [expr {double($row_y) / $dbu}]]
+    }
+    incr x $step
+  }
+  error "no free site for [$inst getName] in row $row_index"
+}
+
+# Fix the stream registers at their edges, level with the stream pins
+set feedthrough {}
+foreach field {pol blk} row $stream_rows {
+  set flops [get_cells -quiet [get_fanin -to [get_ports east_$field] -startpoints_only -only_cells]]
+  set flops [lsearch -all -inline -not -exact [lmap flop $flops {get_full_name $flop}] ""]
+  if {[llength $flops] != 1} {
+    error "east_$field: expected one feedthrough register, found [llength $flops]: $flops"
+  }
+  set flop [lindex $flops 0]
+  lappend feedthrough $flop
+  progress "feedthrough $flop at [place_at_edge [sta::sta_to_db_inst [get_cells $flop]] east $row]"
+}
+foreach field {pol blk} row $stream_rows {
+  set flops [get_cells -quiet [get_fanout -from [get_ports west_$field] -endpoints_only -only_cells]]
+  set capture 0
+  foreach flop [lsort [lmap flop $flops {get_full_name $flop}]] {
+    if {$flop eq "" || $flop in $feedthrough} {
+      continue
+    }
+    progress "capture $flop at [place_at_edge [sta::sta_to_db_inst [get_cells $flop]] west [expr {$row + $capture}]]"
+    incr capture
+  }
+  if {$capture == 0} {
+    error "west_$field: no capture register found"
+  }
+}
+
+# Find the cells of each lane: its own registers and the logic that feeds no other lane or unit
+set lane_cells {}
+set other_registers {}
+foreach register [get_cells [all_registers -cells]] {
+  if {[regexp {^g_lane\[(\d+)\]\.} [get_full_name $register] -> lane]} {
+    dict lappend lane_cells $lane $register
+  } else {
+    lappend other_registers $register
+  }
+}
+proc input_cone {cells} {
+  return [get_fanin -to [get_pins -of_objects $cells -filter "direction==input"] -only_cells]
+}
+set owner {}
+foreach lane [dict keys $lane_cells] {
+  foreach cell [input_cone [dict get $lane_cells $lane]] {
+    set name [get_full_name $cell]
+    if {$name eq ""} {
+      continue
+    }
+    if {[dict exists $owner $name] && [dict get $owner $name] != $lane} {
+      dict set owner $name several
+    } else {
+      dict set owner $name $lane
+    }
+  }
+}
+foreach cell [concat [input_cone $other_registers] [get_fanin -to [all_outputs] -only_cells]] {
+  dict set owner [get_full_name $cell] several
+}
+foreach lane [dict keys $lane_cells] {
+  foreach cell [dict get $lane_cells $lane] {
+    dict set owner [get_full_name $cell] $lane
+  }
+}
+
+# Fence each lane into its own column between the south and north bands
+# The fences hold for global placement alone, so that repair and clock buffers may go anywhere later.
+set core [$block getCoreArea]
+set column [expr {[$core dx] / $lanes}]
+set column_bottom [expr {[$core yMin] + int($south_band * [$core dy])}]
+set column_top [expr {[$core yMax] - int($north_band * [$core dy])}]
+set groups {}
+foreach lane [lsort -integer [dict keys $lane_cells]] {
+  set region [odb::dbRegion_create $block lane_$lane]
+  $region setRegionType INCLUSIVE
+  set left [expr {[$core xMin] + int($lane * $column)}]
+  odb::dbBox_create $region $left $column_bottom [expr {[$core xMin] + int(($lane + 1) * $column)}] $column_top
+  lappend groups [odb::dbGroup_create $region lane_$lane]
+}
+set guided 0
+foreach {name lane} $owner {
+  if {$lane ne "several"} {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+      [lindex $groups $lane] addInst $inst
+      incr guided
+    }
+  }
+}
+progress [format "lanes fenced in columns %.2f um wide from %.1f to %.1f um: %d cells" \
+  [expr {double($column) / $dbu}] [expr {double($column_bottom) / $dbu}] [expr {double($column_top) / $dbu}] $guided]
+
+# Spread the cells, timing driven
+set density [expr {min(0.95, [utilization] + $density_margin)}]
+progress [format "placement density %.3f at utilization %.3f" $density [utilization]]
+run_hook global_place
+global_placement -timing_driven -routability_driven -density $density
+
+# Drop the fences and relax the placement from where it stands
+# This keeps the columns in order and takes back most of the wire that the fences cost.
+foreach group $groups {
+  set region [$group getRegion]
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
+global_placement -incremental -timing_driven -routability_driven -density $density
+
+report_timing_figures 3_1_global_place
+save_stage 3_1_global_place

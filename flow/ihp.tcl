@@ -1,0 +1,79 @@
+# IHP SG13G2 settings
+
+# kit views
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $platform_dir/lef/sg13g2_tech.lef
+set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
+set rc_script $platform_dir/setRC.tcl
+set libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set supply_nets {VDD VSS}
+
+# synthesis
+set synth_libs $libs(slow)
+# Flops map to dfrbpq alone, so that each has a scan twin of the same pins.
+set synth_dont_use {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1
+  sg13g2_dfrbp_* sg13g2_sdf* sg13g2_dlh* sg13g2_dll*
+}
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+
+# floorplan
+set site CoreSite
+set growth 1.18
+# The core is whole sites wide and whole rows tall, and its corner sits on both track pitches and a row.
+set snap_x 0.48
+set snap_y 3.78
+set core_margin {10.08 11.34}
+# The kit's own tracks miss the cell grid, so every signal layer takes the site's pitches.
+set tracks {
+  Metal1 {0.0 0.48 0.0 0.42}
+  Metal2 {0.0 0.48 0.0 0.42}
+  Metal3 {0.0 0.48 0.0 0.42}
+  Metal4 {0.0 0.48 0.0 0.42}
+  Metal5 {0.0 0.48 0.0 0.42}
+  TopMetal1 {1.64 2.28 1.64 2.28}
+  TopMetal2 {2.0 4.0 2.0 4.0}
+}
+
+# pins
+set pin_layer_north_south Metal2
+set pin_layer_west_east Metal3
+
+# power grid
+set rail_layers {Metal1}
+set rail_width 0.44
+set strap_pitch 75.6
+# Metal5 straps lie in the gaps between rails, never over one: a strap over a rail would take vias
+# along its whole length and close Metal2 to Metal4 across the core.
+set straps {
+  Metal5 {width 1.0 spacing 2.78 offset 1.89}
+  TopMetal1 {width 2.2 spacing 4.0 offset 13.6}
+}
+set grid_connects {{Metal1 TopMetal1} {Metal5 TopMetal1}}
+set grid_pin_layer TopMetal1
+
+# scan
+set scan_map {
+  {^sg13g2_dfrbpq_([12])$} {sg13g2_sdfrbpq_\1}
+}
+set scan_enable_pin SCE
+set scan_in_pin SCD
+set scan_out_pin Q
+set scan_inverts 0
+
+# placement
+set signal_layers Metal2-Metal4
+set clock_layers Metal2-Metal4
+set place_dont_use {
+  sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+  sg13g2_dlh* sg13g2_dll*
+}
+set density_margin 0.08
+
+# repair
+set fast_vt_cells {}
+set fast_vt_limit 0.0
+# library time unit is the nanosecond
+set setup_target -0.27
