@@ -1,0 +1,57 @@
+# Continuous integration
+
+CI_DIR := build/ci
+CI_KITS := asap7 ihp
+CI_FUNCTION_CHECKS := lock,design,bench
+CI_THREADS ?= 6
+CI_JOBS ?= 6
+
+# Every step of both kits, none of them a file
+CI_STEPS := $(foreach kit,$(CI_KITS),ci-function-$(kit) ci-place-$(kit) ci-equiv-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
+.SECONDARY: $(CI_STEPS)
+
+# Run one step into its log and record PASS or FAIL, so that make goes on with the others
+define ci_step
+	@mkdir -p $(CI_DIR)/logs
+	@echo "ci: $@ started"
+	@start=$$(date +%s); \
+	if ( $(1) ) >$(CI_DIR)/logs/$@.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$@ $$result $$seconds s" >$(CI_DIR)/$@.result; \
+	echo "ci: $@ $$result in $$seconds s"; \
+	if [ $$result = FAIL ]; then tail -n 25 $(CI_DIR)/logs/$@.log | sed 's/^/    /'; fi
+endef
+
+# Run every step, two kits side by side, then count them
+.PHONY: ci
+ci:
+	@rm -rf $(CI_DIR)
+	@mkdir -p $(CI_DIR)
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j $(CI_JOBS) $(CI_STEPS); \
+	echo "ci: $(words $(CI_STEPS)) steps in $$(( $$(date +%s) - start )) s"; \
+	cat $(CI_DIR)/*.result 2>/dev/null | sort | sed 's/^/ci:   /'; \
+	passed=$$(cat $(CI_DIR)/*.result 2>/dev/null | grep -c ' PASS '); \
+	failed=$$(( $(words $(CI_STEPS)) - passed )); \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Lock, design and bench on the sources
+ci-function-%:
+	$(call ci_step,signoff run signoff/sts_corr_$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/$*_function)
+
+# Flow through placement, scan stitched
+ci-place-%:
+	$(call ci_step,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $*-place)
+
+# Stitched netlist against the RTL
+ci-equiv-%: ci-place-%
+	$(call ci_step,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $*-equiv)
+
+# Constraints and taps on the placed design
+ci-early-%: ci-place-%
+	$(call ci_step,signoff run signoff/sts_corr_$*.toml --early $(BUILD)/$*/3_4_detail_place.def -j $(CI_THREADS) --out $(CI_DIR)/$*_early)
+
+# Floorplan and scan targets on the placed design
+ci-floorplan-%: ci-place-%
+	$(call ci_step,KIT=$* DEF_FILE=$(BUILD)/$*/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$*/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
