@@ -315,11 +315,18 @@ any open block, so accumulation starts at the next strobe. ``res_valid`` is
 low during the reset and until a result of a new block. A block cut by the
 reset gives no result.
 
-APB transfers during a core reset end with ``apb_slverr`` and have no
-effect, including one that was waiting for its answer when ``rst_n``
-fell. A transfer whose setup phase begins at or after the 8th rising edge
-of ``pclk`` after ``rst_n`` rises is served normally. One that begins
-earlier either is served or ends with ``apb_slverr``.
+A transfer whose access phase begins while ``rst_n`` is low ends with
+``apb_slverr`` and has no effect. A transfer that is waiting for its
+answer when ``rst_n`` falls either was served in the ``clk`` domain before
+the reset and ends without ``apb_slverr``, or ends with ``apb_slverr`` and
+has no effect. The bridge sees the reset through two ``pclk`` flops, so
+the first outcome is possible only for a transfer that ends within three
+``pclk`` cycles of the falling edge. Either way a write never takes effect
+after the reset: every register reads its reset value once the reset has
+ended, until it is written again. A transfer whose setup phase begins at
+or after the 8th rising edge of ``pclk`` after ``rst_n`` rises is served
+normally. One that begins earlier either is served or ends with
+``apb_slverr``.
 
 APB reset
 ~~~~~~~~~
