@@ -188,7 +188,8 @@ written since the last clear read as 0. The result then follows from the
 ``res_valid`` is high in cycle c + 14, where c is the cycle of the last
 beat of the block's last pulse. When the last pulse was rejected, c is
 the cycle of the last beat of the zero pulse. Results are never lost:
-blocks end at least 24 cycles apart, and each gives one result.
+every completed block gives one result, also when early pulses bring two
+block ends within six cycles of each other.
 
 Registers
 ---------
@@ -311,9 +312,10 @@ edge: a pulse whose beat 0
 is in cycle 3 or later is treated normally, and earlier ones are ignored
 (not counted, not rejected). A core reset sets every register to its reset
 value, clears the history, the readback copy and the counts, and closes
-any open block, so accumulation starts at the next strobe. ``res_valid`` is
-low during the reset and until a result of a new block. A block cut by the
-reset gives no result.
+any open block, so accumulation starts at the next strobe. Take cycle f as
+the cycle in which ``rst_n`` falls: a result that is due in cycle f + 1 or
+f + 2 is still given, and from cycle f + 3 ``res_valid`` stays low until a
+result of a new block. A block cut by the reset gives no result.
 
 A transfer whose access phase begins while ``rst_n`` is low ends with
 ``apb_slverr`` and has no effect. A transfer that is waiting for its
@@ -331,8 +333,9 @@ normally. One that begins earlier either is served or ends with
 APB reset
 ~~~~~~~~~
 
-While ``preset_n`` is low ``apb_ready`` is low, and the core keeps running
-with its registers unchanged. A transfer that is open when ``preset_n``
+``apb_ready`` is low from the cycle after the one in which ``preset_n``
+falls and while ``preset_n`` is low, and the core keeps running with its
+registers unchanged. A transfer that is open when ``preset_n``
 falls is abandoned, and a write among them may or may not take effect. Take ``pclk``
 cycle 0 as the cycle in which ``preset_n`` rises: a transfer whose access
 phase is in cycle 2 or later is served, and one that was already waiting is

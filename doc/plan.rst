@@ -137,11 +137,14 @@ A sum can't wrap while CLIP is at most 127 and a block at most 1,024
 pulses, which the registers enforce. The code rises with the magnitude, so
 the median, the peak and the threshold compare codes directly.
 
-The combiner reads the hold registers until S13 of a block. The next block
-ends at least 3 x ``BLOCK_LEN`` cycles later at one pulse every three
-cycles, and its group 0 reaches the hold registers 6 cycles after its own
-last beat. The hold registers therefore stay stable for the combiner if
-3 x ``BLOCK_LEN`` + 6 > 13. The floor of 8 pulses keeps that with room.
+The combiner reads the hold registers until S13 of a block, while the next
+block's medians load them from its own S9 on. Rejected pulses count towards a block, so with
+pulses offered in every cycle a block of ``BLOCK_LEN`` pulses can end after
+about ``BLOCK_LEN`` cycles, and the floor of 8 pulses keeps block ends at
+least six cycles apart, which is enough. An assertion in ``corr_combine``
+checks that the hold registers are never reloaded before S13 has read
+them. With pulses
+three or more cycles apart, block ends are at least 24 cycles apart.
 
 Floorplan
 ---------
