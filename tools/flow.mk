@@ -20,3 +20,7 @@ layout_run = KIT=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) FLOW_HOOKS=to
 # equivalence of kit $(1)'s stitched netlist with the RTL
 equiv_run = RTL_FILES="$(RTL_$(1))" GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
   tclsh tools/equiv.tcl $(1) $(BUILD)/$(1)
+
+# simulator for the project's own checks: the top module, then -f and a file list
+POPPY ?= poppy
+SIMULATOR = $(POPPY) sim -nospecify --threads $(THREADS) --top
