@@ -1,0 +1,128 @@
+# Project checks
+
+CHECKS := $(BUILD)/checks
+CHECK_THREADS ?= 4
+
+# The tool setup gives SIMULATOR, a command that takes the top module, then -f and a file list
+require_simulator = $(if $(strip $(SIMULATOR)),,$(error no simulator command: the tool setup in tools/ must set SIMULATOR))
+
+# Latest netlist of each kit's layout, and the chains stitched into it
+LAYOUT_NETLIST_asap7 ?= $(firstword $(wildcard $(BUILD)/asap7/6_2_final.v) $(BUILD)/asap7/3_2_scan_stitch.v)
+LAYOUT_NETLIST_ihp ?= $(firstword $(wildcard $(BUILD)/ihp/6_2_final.v) $(BUILD)/ihp/3_2_scan_stitch.v)
+CHAIN_FILE_asap7 ?= $(BUILD)/asap7/scan_chains.txt
+CHAIN_FILE_ihp ?= $(BUILD)/ihp/scan_chains.txt
+
+.PHONY: checks scan-shift reset-xcheck reset-xcheck-layout
+checks: scan-shift reset-xcheck
+
+# Cell models
+# The ASAP7 models exist for RVT alone, so each threshold gets a run-time copy under its own cell names.
+ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+
+$(CHECKS)/cells/asap7.f: mk/checks.mk
+	@mkdir -p $(CHECKS)/cells/asap7
+	@rm -f $@.new
+	@for vt in L R SL; do \
+	  for model in $(ASAP7_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(ASAP7_CELL_MODELS)/empty.v; do \
+	    copy=$(CHECKS)/cells/asap7/$$(basename $$model .v)_$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model >$$copy || exit 1; \
+	    echo $(abspath $(CHECKS))/cells/asap7/$$(basename $$copy) >>$@.new; \
+	  done; \
+	done
+	@mv $@.new $@
+
+$(CHECKS)/cells/ihp.f: mk/checks.mk
+	@mkdir -p $(CHECKS)/cells
+	@for model in $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v; do \
+	  test -r $$model || { echo "missing $$model"; exit 1; }; \
+	  echo $$model; \
+	done >$@
+
+# Scan shift through every chain of the layout's netlist
+scan-shift: $(addprefix scan-shift-,$(KITS))
+define scan_shift_rules
+scan-shift-$(1): $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@SIMULATOR="$$(SIMULATOR)" tclsh scripts/scan_shift.tcl $(1) $$(LAYOUT_NETLIST_$(1)) $$(CHAIN_FILE_$(1)) \
+	  $(CHECKS)/cells/$(1).f $(CHECKS)/scan_shift/$(1)
+.PHONY: scan-shift-$(1)
+endef
+$(foreach kit,$(KITS),$(eval $(call scan_shift_rules,$(kit))))
+
+# Four-state reset on the RTL and the synthesized netlist of each kit
+reset-xcheck: $(foreach kit,$(KITS),reset-xcheck-$(kit)-rtl reset-xcheck-$(kit)-synth)
+reset-xcheck-layout: $(addprefix reset-xcheck-layout-,$(KITS))
+define reset_xcheck_rules
+reset-xcheck-$(1)-rtl: $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@SIMULATOR="$$(SIMULATOR)" tclsh scripts/reset_xcheck.tcl $(1) rtl $(CHECKS)/cells/$(1).f \
+	  $(CHECKS)/reset_xcheck/$(1)_rtl $$(RTL_$(1))
+
+reset-xcheck-$(1)-synth: $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@SIMULATOR="$$(SIMULATOR)" tclsh scripts/reset_xcheck.tcl $(1) synth $(CHECKS)/cells/$(1).f \
+	  $(CHECKS)/reset_xcheck/$(1)_synth $(BUILD)/$(1)/1_synth.v
+
+reset-xcheck-layout-$(1): $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@SIMULATOR="$$(SIMULATOR)" tclsh scripts/reset_xcheck.tcl $(1) layout $(CHECKS)/cells/$(1).f \
+	  $(CHECKS)/reset_xcheck/$(1)_layout $$(LAYOUT_NETLIST_$(1))
+.PHONY: reset-xcheck-$(1)-rtl reset-xcheck-$(1)-synth reset-xcheck-layout-$(1)
+endef
+$(foreach kit,$(KITS),$(eval $(call reset_xcheck_rules,$(kit))))
+
+# Block views and the two-instance timing, from each kit's routed database
+VIEWS_DIR := $(CHECKS)/views
+PAIR_DIR := $(CHECKS)/pair
+VIEW_CORNERS_asap7 := ss tt ff
+VIEW_CORNERS_ihp := slow typ fast
+FINAL_DB_asap7 ?= $(BUILD)/asap7/6_2_final.odb
+FINAL_DB_ihp ?= $(BUILD)/ihp/6_2_final.odb
+FINAL_SPEF_asap7 ?= $(BUILD)/asap7/6_2_final.spef
+FINAL_SPEF_ihp ?= $(BUILD)/ihp/6_2_final.spef
+FINAL_NETLIST_asap7 ?= $(BUILD)/asap7/6_2_final.v
+FINAL_NETLIST_ihp ?= $(BUILD)/ihp/6_2_final.v
+
+.PHONY: views pair
+views: $(addprefix views-,$(KITS))
+pair: $(addprefix pair-,$(KITS))
+
+# One laypnr session of script $(1) for kit $(2), logged to $(3), with the settings $(4)
+check_session = @mkdir -p $(dir $(3)) && KIT=$(2) $(4) \
+  $(LAYPNR) -no_splash -exit -threads $(CHECK_THREADS) $(1) >$(3) 2>&1 \
+  || { grep -E '^(VIEWS|PAIR)|ERROR|Error' $(3) | tail -20; echo "failed, see $(3)"; exit 1; }
+
+define view_rules
+$(VIEWS_DIR)/$(1)/sts_corr.lef: $(FINAL_DB_$(1)) scripts/views.tcl
+	@echo "$(1): LEF"
+	$$(call check_session,scripts/views.tcl,$(1),$(VIEWS_DIR)/$(1)/logs/lef.log,\
+	  VIEW=lef DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(VIEWS_DIR)/$(1))
+
+$(VIEWS_DIR)/$(1)/sts_corr_%.lib: $(FINAL_DB_$(1)) scripts/views.tcl pair/corners.tcl constraints/sts_corr_$(1)_func.sdc
+	@echo "$(1): Liberty view at $$*"
+	$$(call check_session,scripts/views.tcl,$(1),$(VIEWS_DIR)/$(1)/logs/$$*.log,\
+	  VIEW=$$* DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(VIEWS_DIR)/$(1) SDC_FILE=constraints/sts_corr_$(1)_func.sdc \
+	  SPEF_FILE=$(FINAL_SPEF_$(1)))
+
+views-$(1): $(VIEWS_DIR)/$(1)/sts_corr.lef $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib)
+.PHONY: views-$(1)
+
+$(PAIR_DIR)/$(1)/slack_flat_%.txt: $(FINAL_DB_$(1)) scripts/pair_compare.tcl pair/sts_corr_pair.v pair/sts_corr_pair_$(1).sdc \
+    pair/corners.tcl
+	@echo "$(1): flat timing of two instances at $$*"
+	$$(call check_session,scripts/pair_compare.tcl,$(1),$(PAIR_DIR)/$(1)/logs/flat_$$*.log,\
+	  MODE=flat CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) NETLIST_FILE=$(FINAL_NETLIST_$(1)) SPEF_FILE=$(FINAL_SPEF_$(1)))
+
+$(PAIR_DIR)/$(1)/slack_model_%.txt: $(VIEWS_DIR)/$(1)/sts_corr_%.lib scripts/pair_compare.tcl pair/sts_corr_pair.v \
+    pair/sts_corr_pair_$(1).sdc pair/corners.tcl
+	@echo "$(1): timing of two instances from the Liberty view at $$*"
+	$$(call check_session,scripts/pair_compare.tcl,$(1),$(PAIR_DIR)/$(1)/logs/model_$$*.log,\
+	  MODE=model CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) VIEW_DIR=$(VIEWS_DIR)/$(1))
+
+pair-$(1): $(foreach corner,$(VIEW_CORNERS_$(1)),$(PAIR_DIR)/$(1)/slack_flat_$(corner).txt $(PAIR_DIR)/$(1)/slack_model_$(corner).txt)
+	@KIT=$(1) MODE=compare OUT_DIR=$(PAIR_DIR)/$(1) $(LAYPNR) -no_splash -exit scripts/pair_compare.tcl \
+	  >$(PAIR_DIR)/$(1)/logs/compare.log 2>&1; status=$$$$?; grep -E '^PAIR' $(PAIR_DIR)/$(1)/logs/compare.log; exit $$$$status
+.PHONY: pair-$(1)
+endef
+$(foreach kit,$(KITS),$(eval $(call view_rules,$(kit))))
