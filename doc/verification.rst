@@ -1,0 +1,253 @@
+Verification plan
+=================
+
+The correlator is verified at its ports by one self-checking testbench,
+``sts_corr_tb`` in ``tb/sts_corr_tb.sv``, and a reference model, the
+package ``corr_model_pkg`` in ``tb/corr_model.sv``. Both were written from
+the Interface specification alone. The testbench instantiates the design
+once as ``dut`` with its default parameters, drives every input port and
+compares every output with the model: each result field, the cycle of each
+``res_valid``, the outcome of each APB transfer and the data of each read.
+A run ends with ``BENCH PASS``, or with a ``BENCH FAIL`` line that gives the
+cycle and the mismatch.
+
+The same testbench serves both kits. Only the clock periods differ.
+
+Running the testbench
+---------------------
+
+The testbench runs in Verilator from the root of the checkout, with the
+RTL files that the design description lists (``designs/sts_corr_asap7.json``
+or ``designs/sts_corr_ihp.json``) followed by the two bench files:
+
+.. code-block:: sh
+
+   verilator --binary --timing RTL_FILES tb/corr_model.sv tb/sts_corr_tb.sv \
+       --top sts_corr_tb -Mdir build/tb/obj
+   build/tb/obj/Vsts_corr_tb +test=workload +pclk_ns=4.0 +period_ns=0.801
+
+The RTL instantiates the kit's clock-gate cell, so a run outside sign-off
+needs a model of that cell among the files. Sign-off supplies its own. The
+bench also runs unchanged in the four-state simulator that ``tools/`` names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Plusarg
+     - Meaning
+   * - ``+test=NAME``
+     - The run, from the table of runs below.
+   * - ``+seed=N``
+     - Seed of the stimulus, 1 by default. The bench has its own generator,
+       so a seed gives the same run in every simulator.
+   * - ``+period_ns=T``
+     - ``clk`` period, 0.801 for ASAP7 and 5.341 for IHP. Sign-off appends it
+       last.
+   * - ``+pclk_ns=T``
+     - ``pclk`` period, 4.0 for ASAP7 (the default) and 20.0 for IHP.
+
+Both resets are low from time zero, so no output is judged before reset
+has acted. ``pclk`` starts 0.382 of its period plus 13.7 ps after ``clk``,
+so its edges drift across those of ``clk``.
+
+Reference model
+---------------
+
+The model steps once per ``clk`` cycle through the port values that the
+design sees: ``smp_first``, ``smp_data``, ``west_pol``, ``west_blk`` and
+``rst_n``. Register writes reach it from the APB transfers that ended. It
+keeps the 18-bit sums, the five-row history, the readback copy and the
+counts, and gives for each cycle the expected ``res_valid`` and result
+fields, and for each cycle the ``STATUS`` fields and the copy that a read
+may return.
+
+The specification lets some requests land on either side of an event. For
+these the checker keeps a set of candidate models. Where a write may take
+effect on either side of an event, a candidate splits in two, and every
+output drops the candidates that disagree with it. A run fails when no
+candidate is left. The checker steps 200 cycles behind the ports, so every
+transfer whose effect can reach a cycle has ended before the model reaches
+that cycle. The windows are the following, with c the cycle of a block's
+last beat and R the cycle of the ``pclk`` edge that ends the write.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 30 26
+
+   * - Write
+     - Event
+     - Always applies when
+     - Never applies when
+   * - ``CLIP``, ``BLOCK_LEN``
+     - block start (first beat 0)
+     - R is 16 or more cycles before it
+     - the setup phase starts in or after it
+   * - ``OFFSET``
+     - result (c + 14)
+     - R is 16 or more cycles before it
+     - the setup phase starts in or after it
+   * - ``FREEZE``
+     - copy takes group 0 (c + 8)
+     - R is 16 or more cycles before it
+     - the setup phase starts in or after it
+   * - ``HIST_CLEAR``
+     - history write of the block
+     - R + 16 is c or earlier
+     - the setup phase starts at c + 14 or later
+   * - ``COUNT_CLEAR``
+     - each rejected pulse or dropped block
+     - R is 16 or more cycles before it
+     - the setup phase starts 12 or more cycles after it
+
+A read takes the register value at any cycle from its setup phase to its
+end. ``STATUS.rows``, ``rejected`` and ``dropped`` may also show the model's
+value of up to 12 cycles before the setup phase, because the specification
+does not say how many cycles after its cause a count changes. Counts after
+a ``COUNT_CLEAR`` whose window held rejected pulses are kept as a range.
+
+Checks in every run
+-------------------
+
+- ``east_pol`` and ``east_blk`` equal ``west_pol`` and ``west_blk`` of the
+  cycle before, in every cycle after the first (a concurrent assertion).
+- ``res_valid`` is high exactly in cycle c + 14 of each completed block,
+  and never otherwise, with every field equal to the model's.
+- The result fields do not change without ``res_valid``, except while
+  ``rst_n`` is low and for four cycles after.
+- ``apb_ready`` is high only in an access phase, hence once for each
+  transfer, and low while ``preset_n`` is low from the cycle after it fell.
+  Each transfer ends within 200 ``pclk`` cycles.
+- ``apb_slverr`` is set for an unmapped address, a write to ``STATUS`` or a
+  ``MEDIAN`` word and a ``BLOCK_LEN`` value outside 8 to 1,024, and for no
+  other transfer outside the reset windows of the specification. An
+  unmapped read returns 0.
+- Every read without ``apb_slverr`` matches the model.
+- ``res_valid``, ``apb_ready`` and ``apb_slverr`` are never unknown after
+  reset, nor are the result fields with ``res_valid`` or the data of a read.
+- A watchdog ends each run that runs past its cycle budget.
+
+Runs
+----
+
+Cycles are those of the ASAP7 periods. Sign-off runs all nine, once for
+each plusargs entry of the design description, in about 5 seconds of
+Verilator time together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 9 52 26
+
+   * - Run
+     - Cycles
+     - What it does
+     - Specification sections
+   * - ``workload``
+     - 4,450
+     - 24 back-to-back blocks of 48 pulses at three cycles a pulse, with a
+       channel of two paths, noise and random polarity, and a strong
+       reflection in one block of eight. Ends with a frozen readback and a
+       ``STATUS`` read that must show no rejected pulse and no dropped
+       block. Gives the activity for power.
+     - Samples, Blocks, Results, Readback copy
+   * - ``handset``
+     - 4,900
+     - 14 blocks of 64 pulses at five cycles a pulse, with ``MEDIAN`` and
+       ``STATUS`` reads during traffic.
+     - Samples, Blocks, Results, Readback copy
+   * - ``random``
+     - 8,600
+     - Ten segments of random block length (8 to 40), spacing (one cycle
+       to seven), early and dropped strobes, extra pulses between blocks,
+       polarity and data, with random writes of ``CLIP``, ``OFFSET`` and
+       ``CTRL``, reads of every register, unmapped and read-only accesses
+       and rejected ``BLOCK_LEN`` values during traffic.
+     - all
+   * - ``limits``
+     - 11,500
+     - ``CLIP`` written as 0x1FF and 0x80 (127 and 0), ``OFFSET`` 255 and 0,
+       ``BLOCK_LEN`` 8 with writes of 7, 0, 1,025 and 2,047 rejected and
+       without effect, samples of -128 with both polarities, and three
+       blocks of 1,024 full-scale pulses whose codes (191 and 195) are read
+       back.
+     - Samples, Blocks, Results, Registers
+   * - ``sequencing``
+     - 3,700
+     - Early pulses inside a block, with and without a strobe, a rejected
+       last pulse one and two cycles early with pulses and a strobe in the
+       zero pulse, two block ends six cycles apart, strobes before the count
+       and on the last pulse, a strobe that drops the block of an accepted
+       pulse still in its beats, pulses between blocks, and rejected and
+       dropped counts that stop at 255. Before each case the history is
+       cleared and given two full-scale blocks, so the medians that follow
+       are the codes of the case alone.
+     - Samples, Blocks, Results
+   * - ``registers``
+     - 8,600
+     - Reset values, unlisted bits, ignored address bits, unmapped
+       addresses and writes to read-only registers, 44 changes of ``CLIP``
+       and ``OFFSET`` in mid-traffic, ``BLOCK_LEN`` changed between blocks,
+       and an ``OFFSET`` sweep over a ramp of codes that puts the first tap
+       at, or one past, every tap in turn, with a tie for the peak.
+     - Registers, Settings and their timing, Results
+   * - ``core_reset``
+     - 12,800
+     - A core reset in mid-block with the stream passing, registers, counts
+       and copy read back at reset values, pulses in cycles 2, 3 and 4
+       after ``rst_n`` rises (the earlier ignored), resets that fall while a
+       block end is in flight (results due up to two cycles after the fall
+       come out, later ones do not), a reset with ``scan_mode`` set, resets
+       of 0.4 to 15 cycles at six points of a write and a read, and
+       transfers set up at the 7th and the 8th ``pclk`` edge after the rise.
+     - Core reset, APB transfers, Scan
+   * - ``apb_reset``
+     - 2,150
+     - APB resets of 1, 3 and 6 ``pclk`` cycles during writes and reads
+       while blocks of 8 run on, a transfer whose access phase is in
+       ``pclk`` cycle 2 after the rise, a transfer set up while ``preset_n``
+       is low, and an APB reset with ``scan_mode`` set.
+     - APB reset, APB transfers, Scan
+   * - ``readback``
+     - 12,200
+     - All twelve ``MEDIAN`` words read with ``FREEZE`` set during
+       back-to-back blocks of 8, checked against one block and against
+       ``STATUS.sequence``, ``FREEZE`` released and set again in mid-update,
+       six blocks whose near-clip codes land alone in each history row in
+       turn, reads without ``FREEZE``, and history clears near block ends.
+     - Readback copy, History clear, Registers
+
+Figures
+-------
+
+The ``workload`` run prints ``FIGURE pulse_cycles N``, the mean number of
+cycles from one pulse to the next over its sustained part, with every
+result correct and no pulse rejected. Every run that sees a result prints
+``FIGURE result_latency N``, the largest number of cycles from a block's
+last beat at the port to its ``res_valid``. Sign-off bounds them at 3 and 26.
+The RTL gives 3.00 and 14.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a point open, the bench takes the reading
+below.
+
+- The beats of an accepted pulse belong to its block. If a strobe on a
+  rejected pulse one or two cycles later drops that block, the remaining
+  beats are added to no block.
+- The 16-cycle rule of settings also bounds ``FREEZE`` against the cycle
+  in which the copy takes group 0, and ``COUNT_CLEAR`` against each count.
+- A result due in the cycle in which ``rst_n`` falls, or in the two cycles
+  after, must come out, and its ``OFFSET`` may be the one before the reset
+  or 0.
+- A transfer is waiting for its answer when ``rst_n`` falls before the
+  ``pclk`` edge that raises ``apb_ready``. It may then end without
+  ``apb_slverr`` at the first, second or third ``pclk`` edge after the fall,
+  and a write that does so has no effect after the reset.
+- A transfer that is waiting when the APB reset falls is abandoned by the
+  master, which drops ``apb_sel``. A transfer that is "already waiting"
+  when ``preset_n`` rises is one set up while ``preset_n`` is low.
+- ``BLOCK_LEN`` is judged on bits 10 to 0 of the write data. The bench
+  writes no value with higher bits set to it.
+- The result fields may change while ``rst_n`` is low and in the four
+  cycles after it rises.
