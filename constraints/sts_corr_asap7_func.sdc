@@ -90,10 +90,6 @@ set_max_delay -ignore_clock_latency 801 -from [get_ports {rst_n preset_n}]
 # Removal is left to the synchronizers, because the second stage still holds the asserted value when the first one
 # releases.
 set_false_path -hold -from [get_ports {rst_n preset_n}]
-# apb_ready does not follow preset_n in functional mode, where scan_mode selects the synchronizer. Synthesis builds
-# the bypass multiplexer with a consensus term, so that it cannot glitch, and the timer cannot see that scan_mode
-# blocks that term.
-set_false_path -from [get_ports preset_n] -to [get_ports apb_ready]
 
 # Bound the crossings from pclk to clk
 set apb_crossing [get_cells {u_apb.bus_request* u_apb.bus_core_ready* u_apb.bus_word* u_apb.bus_write* u_apb.bus_wdata*}]
