@@ -5,6 +5,7 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 
 # LVT comes first, so flops, clock buffers and ties are LVT
 set vt_flavors {L R SL}
@@ -12,7 +13,7 @@ set cell_lefs {}
 foreach vt $vt_flavors {
   lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-foreach {corner tag} {slow SS fast FF} {
+foreach {corner tag} {slow SS typical TT fast FF} {
   set libs($corner) {}
   foreach vt $vt_flavors {
     foreach group {AO INVBUF OA SIMPLE SEQ} {
@@ -95,3 +96,46 @@ set fast_vt_cells {*_ASAP7_75t_SL}
 set fast_vt_limit 0.25
 # library time unit is the picosecond
 set setup_target -40
+
+# clock tree
+# The trunk and the tree are LVT, and clock wires are estimated on M5, whose resistance is a third of the
+# platform's default clock wire.
+set clock_wire_layer M5
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 50
+set trunk_layers M5-M6
+# The width tables of M5 and M6 allow no double width, so the trunk takes the next width that each allows, at
+# the spacing that wide wires need there.
+set trunk_width {M5 0.12 M6 0.16}
+set trunk_spacing {M5 0.072 M6 0.072}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 25
+set clock_cluster_size 0
+set hold_margin 5
+
+# routing
+set route_adjustments {M2-M6 0.25}
+# Detailed routing starts only when no slack on global routes lies below -2% of the period.
+set route_slack_floor -16
+# A route still short of clean after this many seconds is stopped.
+set route_time_limit 3600
+
+# fill
+# Fillers alone, no decap: every row is filled and the taps stay. Each threshold flavour has its own, so
+# that a gap takes the implant of the cells beside it.
+set fill_cells {}
+foreach vt $vt_flavors {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+
+# stream
+set stream_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds {}
+foreach vt $vt_flavors {
+  lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+
+# the specification's clock limits, in the library's time unit (ps)
+set time_unit ps
+set clock_limits {insertion 350 skew 80 port_spread 30}

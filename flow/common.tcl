@@ -1,9 +1,11 @@
 # Steps common to the layout flow
 
 set flow_dir [file dirname [file normalize [info script]]]
+set start_time [clock milliseconds]
 set kit $::env(KIT)
 set build_dir $::env(BUILD_DIR)
 set sdc_file $::env(SDC_FILE)
+set shift_sdc_file $::env(SHIFT_SDC_FILE)
 source $flow_dir/design.tcl
 source $flow_dir/$kit.tcl
 file mkdir $build_dir/reports
@@ -43,6 +45,9 @@ proc read_constraints {} {
   }
 
   source $::rc_script
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
   set_dont_use $::place_dont_use
   if {[llength $::fast_vt_cells] > 0} {
     set_dont_use $::fast_vt_cells
@@ -148,21 +153,24 @@ proc cell_figures {} {
   return [dict create cells $cells area $area flops $flops fast_vt $fast_vt]
 }
 
-# Area of every placed cell over the core, taps included
+# Area of every placed cell over the core, taps included and fillers left out
 proc utilization {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master getType] eq "CORE_SPACER"} {
+      continue
+    }
     set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   set core [$block getCoreArea]
   return [expr {$area / ([$core dx] * double([$core dy]))}]
 }
 
-# Write the stage's figures and save its database
-proc save_stage {name} {
+# Write the stage's figures
+proc write_figures {name} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set figures [cell_figures]
@@ -183,36 +191,66 @@ proc save_stage {name} {
   if {[$core dx] > 0} {
     puts $report [format "utilization %.4f" [utilization]]
   }
+  puts $report [format "seconds %.1f" [expr {([clock milliseconds] - $::start_time) / 1000.0}]]
+  if {[info exists ::route_figures]} {
+    foreach {key value} $::route_figures {
+      puts $report "$key $value"
+    }
+  }
   if {[info exists ::timing_figures]} {
+    puts $report "constraints [file tail $::sdc_file]"
     foreach {key value} $::timing_figures {
       puts $report "$key $value"
     }
   }
   close $report
+  return $figures
+}
+
+# Write the stage's figures and save its database
+proc save_stage {name} {
+  set figures [write_figures $name]
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
   progress "saved $name ([dict get $figures cells] cells, [format %.1f [dict get $figures area]] um2)"
 }
 
-# Time the slow corner for setup and the fast one for hold
-proc report_timing_figures {name} {
-  estimate_parasitics -placement
+# Time setup and hold at both corners, on estimates from the placement or the global routes, or on the
+# parasitics already read
+proc report_timing_figures {name {parasitics placement}} {
+  if {$parasitics ne "extracted"} {
+    estimate_parasitics -$parasitics
+  }
   set wns [worst_slack -max -corner slow]
   set tns [total_negative_slack -max -corner slow]
   set hold [worst_slack -min -corner fast]
-  set ::timing_figures [list setup_wns $wns setup_tns $tns hold_wns $hold]
+  set ::timing_figures [list setup_wns $wns setup_tns $tns hold_wns $hold \
+    setup_wns_fast [worst_slack -max -corner fast] setup_tns_fast [total_negative_slack -max -corner fast] \
+    hold_wns_slow [worst_slack -min -corner slow] hold_tns [total_negative_slack -min -corner fast] \
+    hold_tns_slow [total_negative_slack -min -corner slow] parasitics $parasitics]
   set report $::build_dir/reports/$name.timing
   close [open $report w]
   foreach command {
     {report_checks -corner slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew capacitance input_pin fanout} -digits 3}
     {report_checks -corner fast -path_delay min -group_path_count 3 -digits 3}
+    {report_checks -corner slow -path_delay min -group_path_count 1 -digits 3}
+    {report_checks -corner fast -path_delay max -group_path_count 1 -digits 3}
     {report_tns -digits 3}
     {report_wns -digits 3}
     {report_check_types -max_slew -max_capacitance -max_fanout -violators}
   } {
     tee -file $report -append -quiet $command
   }
-  progress [format "%s: setup WNS %.3f TNS %.1f (slow), hold WNS %.3f (fast)" $name $wns $tns $hold]
+  progress [format "%s: setup WNS %.3f TNS %.1f (slow), hold WNS %.3f (fast), on %s parasitics" \
+    $name $wns $tns $hold $parasitics]
+}
+
+# Time a routed stage on extracted parasitics, after it is saved
+# Extraction drops the router's patches from the database, so the stage must be written first.
+proc report_routed_timing {name} {
+  extract_parasitics -ext_model_file $::rcx_rules -for_timing
+  report_timing_figures $name extracted
+  write_figures $name
 }
 
 # Tie every supply pin to its net

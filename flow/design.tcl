@@ -25,6 +25,10 @@ set south_band 0.08
 set north_band 0.18
 
 # reports
+# Stream registers at opposite edges, which the clock must reach at nearly the same time
+set west_stream_registers {u_input.pulse_pol* u_input.pulse_block*}
+set east_stream_registers {u_stream.east_*}
+
 # Capture registers of each pipeline stage, whose worst path the placement reports
 set pipeline_stages {
   S1 {u_input.*}

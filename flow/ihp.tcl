@@ -5,7 +5,9 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
 set cell_lefs [list $platform_dir/lef/sg13g2_stdcell.lef]
 set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
 set libs(slow) [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
+set libs(typical) [list $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set libs(fast) [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
 set supply_nets {VDD VSS}
 
@@ -77,3 +79,39 @@ set fast_vt_cells {}
 set fast_vt_limit 0.0
 # library time unit is the nanosecond
 set setup_target -0.27
+
+# clock tree
+# The Liberty fanout limit of 8 binds clock nets too, so clusters hold at most 8 sinks.
+set trunk_buffer sg13g2_buf_16
+set trunk_step 300
+set trunk_layers Metal3-Metal4
+set trunk_width {Metal3 0.4 Metal4 0.4}
+set trunk_spacing {Metal3 0.42 Metal4 0.42}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_max_skew 0.2
+set clock_cluster_size 8
+set hold_margin 0.03
+
+# routing
+# Metal2 carries most pin access, so the global router leaves half of it free. At two thirds the vertical
+# layers overflowed over the combiner.
+set route_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15}
+# Detailed routing starts only when no slack on global routes lies below -2% of the period.
+set route_slack_floor -0.1
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+# A route still short of clean after this many seconds is stopped.
+set route_time_limit 7200
+
+# fill
+# Fillers alone: decap cells break rule M1.b of the kit's deck.
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# stream
+set stream_tech $platform_dir/sg13g2.lyt
+set cell_gds [list $platform_dir/gds/sg13g2_stdcell.gds]
+
+# the specification's clock limits, in the library's time unit (ns)
+set time_unit ns
+set clock_limits {insertion 2.7 skew 0.6 port_spread 0.25}

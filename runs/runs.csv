@@ -9,3 +9,10 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-22,ihp,003_lanes_fenced,uncommitted,detail_place,0.524,0,0.069,0.0971,-,843017.4,44620,lanes fenced in columns; global HPWL 2942392 um
 2026-12-22,asap7,004_first_placement,uncommitted,detail_place,0.0448,0,0.0012,0.0992,-,5566.0,33724,fenced then relaxed lanes; SLVT 0%; utilization 58.4%; placed HPWL 123331 um
 2026-12-22,ihp,004_first_placement,uncommitted,detail_place,0.629,0,0.069,0.0991,-,838965.9,44024,fenced then relaxed lanes; utilization 59.7%; placed HPWL 1843409 um
+2026-12-22,asap7,005_clock_tree,uncommitted,cts,0.0184,0,0.0050,-,-,5784.9,35176,trunk of 3 buffers then tree with gated branches first; insertion 276 ps skew 14 ps port spread 0.5 ps at SS on estimates
+2026-12-22,ihp,005_clock_tree,uncommitted,cts,0.496,0,0.0277,-,-,892222.1,45656,trunk of 5 buffers then tree with gated branches first; insertion 2.084 ns skew 0.126 ns port spread 0.002 ns at slow on estimates
+2026-12-22,asap7,006_first_route,uncommitted,final,0.0212,0,0.0065,0,0,5827.8,35571,first routed layout; extracted by the flow; utilization 61.1%; trunk rule at the widths M5 and M6 allow
+2026-12-22,ihp,006_first_route,uncommitted,final,0.406,0,0.0615,0,0,894384.9,46045,first routed layout; extracted by the flow; utilization 63.9%; adjustments 0.5 0.15 0.15 after 8 tracks of overflow at 0.65
+2026-12-22,asap7,007_shift_removal,uncommitted,signoff,0.0240,0,0.0053,0,0,5827.9,35574,shift-mode hold repair after the tree; removal at the APB reset synchronizer was -22.5 ps at SS
+2026-12-22,asap7,008_first_signoff,uncommitted,signoff,0.0240,0,0.0053,0,0,5827.9,35574,every layout check passes; left: record and pending rows that no longer fail; IR 1.03%; clock skew 19.3 ps; port skew 5.5 ps
+2026-12-22,ihp,008_first_signoff,uncommitted,signoff,0.403,0,0.064,0,0,894395.8,46047,every layout check passes; left: record and pending rows that no longer fail; IR 0.12%; clock skew 0.150 ns; port skew 0.067 ns

@@ -12,22 +12,41 @@ foreach lef $cell_lefs {
 read_def $::env(DEF_FILE)
 puts "picture: read $::env(DEF_FILE)"
 
-# Draw cell outlines only
+# Draw cell outlines, and for a routed layout the signal wires and the clock nets too
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
+set view placed
+if {[info exists ::env(VIEW)]} {
+  set view $::env(VIEW)
+}
+if {$view eq "routed"} {
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible true
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+}
 
-# Color the lanes alternately and the other units apart, so the data flow shows
+# Color the lanes alternately and the other units apart, so the data flow shows, or the clock nets of a
+# routed layout
 # The database keeps the brackets of flattened names escaped, hence the two wildcards on each side.
-for {set lane 0} {$lane < 16} {incr lane} {
+if {$view eq "routed"} {
+  select -type Net -name "clknet*" -highlight 2
+  select -type Net -name "clock_trunk*" -highlight 3
+  select -type Net -name "clk" -highlight 3
+}
+for {set lane 0} {$lane < 16 && $view eq "placed"} {incr lane} {
   select -type Inst -name "g_lane??${lane}??.*" -highlight [expr {$lane % 2}]
 }
-select -type Inst -name "u_combine.*" -highlight 2
-select -type Inst -name "u_ctrl.*" -highlight 3
-select -type Inst -name "u_input.*" -highlight 4
-select -type Inst -name "u_regs.*" -highlight 5
-select -type Inst -name "u_apb.*" -highlight 6
-select -type Inst -name "u_stream.*" -highlight 7
+if {$view eq "placed"} {
+  select -type Inst -name "u_combine.*" -highlight 2
+  select -type Inst -name "u_ctrl.*" -highlight 3
+  select -type Inst -name "u_input.*" -highlight 4
+  select -type Inst -name "u_regs.*" -highlight 5
+  select -type Inst -name "u_apb.*" -highlight 6
+  select -type Inst -name "u_stream.*" -highlight 7
+}
 
 # Give the area, since an offscreen window has none of its own
 set block [ord::get_db_block]
