@@ -13,7 +13,7 @@ synth_run = THREADS=$(THREADS) RTL_FILES="$(RTL_$(1))" SDC_FILE=$(SDC_$(1)) \
   || { tail -30 $(BUILD)/$(1)/logs/1_synth.log; exit 1; }
 
 # layout step $(2) of kit $(1)
-layout_run = KIT=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) FLOW_HOOKS=tools/hooks \
+layout_run = KIT=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) FLOW_HOOKS=tools/hooks \
   $(LAYPNR) -no_splash -exit -threads $(THREADS) flow/$(2).tcl >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
   || { grep -E '^(FLOW:|\[ERROR|Error)' $(BUILD)/$(1)/logs/$(2).log | tail -30; exit 1; }
 
