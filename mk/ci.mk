@@ -2,7 +2,7 @@
 
 CI_DIR := build/ci
 CI_KITS := asap7 ihp
-CI_FUNCTION_CHECKS := lock,design,bench
+CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_THREADS ?= 6
 CI_JOBS ?= 6
 

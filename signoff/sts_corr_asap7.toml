@@ -3,7 +3,7 @@ design = "designs/sts_corr_asap7.json"
 
 [files]
 synth = "build/asap7/1_synth.v"
-def = "build/asap7/3_4_detail_place.def"
+def = "build/asap7/6_2_final.def"
 gds = "build/asap7/final.gds"
 
 # Modes

@@ -3,7 +3,7 @@ design = "designs/sts_corr_ihp.json"
 
 [files]
 synth = "build/ihp/1_synth.v"
-def = "build/ihp/3_4_detail_place.def"
+def = "build/ihp/6_2_final.def"
 gds = "build/ihp/final.gds"
 
 # Modes
