@@ -58,9 +58,14 @@ The model steps once per ``clk`` cycle through the port values that the
 design sees: ``smp_first``, ``smp_data``, ``west_pol``, ``west_blk`` and
 ``rst_n``. Register writes reach it from the APB transfers that ended. It
 keeps the 18-bit sums, the five-row history, the readback copy and the
-counts, and gives for each cycle the expected ``res_valid`` and result
-fields, and for each cycle the ``STATUS`` fields and the copy that a read
-may return.
+counts. For every cycle it gives the expected ``res_valid`` and result
+fields, and the ``STATUS`` fields and copy that a read in that cycle may
+return.
+
+The model checks its own arithmetic at the start of every run (the flip of
+-128, the clip, full-scale magnitudes, the log code over every 16-bit
+magnitude and the median of five), and a run stops there if any value is
+wrong.
 
 The specification lets some requests land on either side of an event. For
 these the checker keeps a set of candidate models. Where a write may take
@@ -130,9 +135,9 @@ Checks in every run
 Runs
 ----
 
-Cycles are those of the ASAP7 periods. Sign-off runs all nine, once for
-each plusargs entry of the design description, in about 5 seconds of
-Verilator time together.
+Cycles are those of the ASAP7 periods, about 73,000 for the nine runs.
+Sign-off runs each once for each plusargs entry of the design description,
+in about 5 seconds of Verilator time together.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +161,7 @@ Verilator time together.
        ``STATUS`` reads during traffic.
      - Samples, Blocks, Results, Readback copy
    * - ``random``
-     - 8,600
+     - 9,300
      - Ten segments of random block length (8 to 40), spacing (one cycle
        to seven), early and dropped strobes, extra pulses between blocks,
        polarity and data, with random writes of ``CLIP``, ``OFFSET`` and
@@ -172,7 +177,7 @@ Verilator time together.
        back.
      - Samples, Blocks, Results, Registers
    * - ``sequencing``
-     - 3,700
+     - 3,650
      - Early pulses inside a block, with and without a strobe, a rejected
        last pulse one and two cycles early with pulses and a strobe in the
        zero pulse, two block ends six cycles apart, strobes before the count
@@ -191,9 +196,10 @@ Verilator time together.
        at, or one past, every tap in turn, with a tie for the peak.
      - Registers, Settings and their timing, Results
    * - ``core_reset``
-     - 12,800
-     - A core reset in mid-block with the stream passing, registers, counts
-       and copy read back at reset values, pulses in cycles 2, 3 and 4
+     - 12,850
+     - A core reset of 40 cycles in mid-block with the stream passing and a
+       write and a read during it, registers, counts and copy read back at
+       reset values, pulses in cycles 2, 3 and 4
        after ``rst_n`` rises (the earlier ignored), resets that fall while a
        block end is in flight (results due up to two cycles after the fall
        come out, later ones do not), a reset with ``scan_mode`` set, resets
@@ -208,12 +214,14 @@ Verilator time together.
        is low, and an APB reset with ``scan_mode`` set.
      - APB reset, APB transfers, Scan
    * - ``readback``
-     - 12,200
+     - 16,150
      - All twelve ``MEDIAN`` words read with ``FREEZE`` set during
        back-to-back blocks of 8, checked against one block and against
        ``STATUS.sequence``, ``FREEZE`` released and set again in mid-update,
-       six blocks whose near-clip codes land alone in each history row in
-       turn, reads without ``FREEZE``, and history clears near block ends.
+       eight blocks of near-clip samples whose codes stand alone in each
+       history row in turn, back-to-back reads without ``FREEZE``, and
+       history clears aimed at the end of blocks of 40, each followed by a
+       readback of that block's 48 medians.
      - Readback copy, History clear, Registers
 
 Figures
