@@ -45,11 +45,15 @@ set tie_low {TIELOx1_ASAP7_75t_L L}
 
 # floorplan
 set site asap7sc7p5t
-set growth 1.15
-# The core spans whole pairs of M1 tracks and sites (0.108) and of rows (0.54), and its corner sits on them too.
+# The core holds the routed area of the first sign-off run at 58%: 5,827.9 um2 of cells and about 36 um2 of
+# taps (1,224 of 0.029 um2) over 0.58 need 10,110 um2, and sqrt(10,110 / 1.2) gives 91.79 x 110.14 um. Snapped
+# to whole pairs of M1 tracks and sites (0.108) and of rows (0.54), that is 850 x 204 pairs, and the corner
+# sits on them too. The die adds the margins.
 set snap_x 0.108
 set snap_y 0.54
+set core_size {91.800 110.160}
 set core_margin {1.08 1.08}
+set die_size {93.960 112.320}
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 set tap_cell TAPCELL_ASAP7_75t_L
 # Rows are staggered, so taps 40 um apart put a tap every 40 um along each well, and every cell within 20 um of one, against the kit's 30.

@@ -13,27 +13,25 @@ link_design $top
 read_constraints
 check_constraints
 
-# Derive the core from the synthesized area
+# Check the fixed outline against the grid
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+lassign $core_size core_width core_height
+lassign $core_margin margin_x margin_y
+lassign $die_size die_width die_height
+foreach {size step} [list $core_width $snap_x $core_height $snap_y $margin_x $snap_x $margin_y $snap_y] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "$size um is off the grid of $step um"
+  }
+}
+if {abs($die_width - $core_width - 2 * $margin_x) > 1e-6 || abs($die_height - $core_height - 2 * $margin_y) > 1e-6} {
+  error "die $die_width x $die_height um is not the core $core_width x $core_height um with its margins"
+}
 set synth_area [dict get [cell_figures] area]
-set placed_area [expr {$synth_area * $growth}]
-set core_area [expr {$placed_area / $utilization}]
-set width [expr {sqrt($core_area / $aspect)}]
-set height [expr {$width * $aspect}]
-set core_width [expr {ceil($width / $snap_x - 1e-9) * $snap_x}]
-set core_height [expr {ceil($height / $snap_y - 1e-9) * $snap_y}]
-progress [format "synthesized cell area %.1f um2, times growth %.2f gives %.1f um2 placed" \
-  $synth_area $growth $placed_area]
-progress [format "at %.0f%% that needs a core of %.1f um2: %.3f x %.3f um at %.2f tall to 1 wide" \
-  [expr {$utilization * 100}] $core_area $width $height $aspect]
-progress [format "snapped to %.3f x %.3f um sites and rows: core %.3f x %.3f um, %.1f%% of it for the placed area" \
-  $snap_x $snap_y $core_width $core_height [expr {100 * $placed_area / ($core_width * $core_height)}]]
+progress [format "core %.3f x %.3f um, %.2f tall to 1 wide, synthesized cells fill %.1f%% of it" \
+  $core_width $core_height [expr {$core_height / $core_width}] [expr {100 * $synth_area / ($core_width * $core_height)}]]
 
 # Make the die and rows
-lassign $core_margin margin_x margin_y
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

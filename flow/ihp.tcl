@@ -23,11 +23,15 @@ set tie_low {sg13g2_tielo L_LO}
 
 # floorplan
 set site CoreSite
-set growth 1.18
-# The core is whole sites wide and whole rows tall, and its corner sits on both track pitches and a row.
+# The core holds the routed area of the first sign-off run at 58%: 894,385 um2 of cells over 0.58 need
+# 1,542,043 um2, and sqrt(1,542,043 / 1.2) gives 1133.6 x 1360.3 um. Snapped to whole sites (0.48) and rows
+# (3.78), that is 2,362 sites by 360 rows, and the corner sits on both track pitches and a row. The die adds
+# the margins.
 set snap_x 0.48
 set snap_y 3.78
+set core_size {1133.76 1360.80}
 set core_margin {10.08 11.34}
+set die_size {1153.92 1383.48}
 # The kit's own tracks miss the cell grid, so every signal layer takes the site's pitches.
 set tracks {
   Metal1 {0.0 0.48 0.0 0.42}

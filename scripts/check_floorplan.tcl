@@ -217,13 +217,58 @@ try {
     [format "%.1f%% of the core (target %.0f%%, accepted %.1f to %.1f%% before the tree and repair)" \
       $utilization $target $lowest $target]
 
+  # SLVT share on ASAP7: at most a quarter of the logic cells
+  # Taps, fill and decap carry no signal pin and are left out of the count.
+  if {$kit eq "asap7"} {
+    set logic_cells 0
+    set slvt_cells 0
+    set slvt_area 0.0
+    set logic_area 0.0
+    foreach inst [$block getInsts] {
+      set master [$inst getMaster]
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins == 0} {
+        continue
+      }
+      set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+      incr logic_cells
+      set logic_area [expr {$logic_area + $cell_area}]
+      if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+        set slvt_area [expr {$slvt_area + $cell_area}]
+      }
+    }
+    if {$logic_cells == 0} {
+      error "no logic cells to count"
+    }
+    set slvt_share [expr {100.0 * $slvt_cells / $logic_cells}]
+    item slvt_share [expr {$slvt_share <= 25.0}] \
+      [format "%d of %d logic cells are SLVT, %.1f%% (at most 25%%), %.1f%% of their area" \
+        $slvt_cells $logic_cells $slvt_share [expr {100.0 * $slvt_area / $logic_area}]]
+  }
+
   # Outline: 1.2 tall to 1 wide
   set ratio [expr {double([$die dy]) / [$die dx]}]
   item aspect [expr {abs($ratio / 1.2 - 1.0) <= 0.01}] \
     [format "die %.3f x %.3f um, %.3f tall to 1 wide (target 1.2 within 1%%)" \
       [microns [$die dx]] [microns [$die dy]] $ratio]
   item flow_targets [expr {abs($utilization_setting - 0.58) < 1e-9 && abs($aspect - 1.2) < 1e-9}] \
-    [format "the flow sizes the core at %.0f%% and %.2f tall to 1 wide" [expr {100 * $utilization_setting}] $aspect]
+    [format "the flow's targets are %.0f%% and %.2f tall to 1 wide" [expr {100 * $utilization_setting}] $aspect]
+
+  # Outline: the frozen die and core of the flow's settings
+  lassign $die_size die_width die_height
+  lassign $core_size core_width core_height
+  set outline_match [expr {abs([microns [$die dx]] - $die_width) < 1e-6 && abs([microns [$die dy]] - $die_height) < 1e-6
+    && abs([microns [$core dx]] - $core_width) < 1e-6 && abs([microns [$core dy]] - $core_height) < 1e-6}]
+  item outline_frozen $outline_match \
+    [format "die %.3f x %.3f um and core %.3f x %.3f um, frozen at die %.3f x %.3f um and core %.3f x %.3f um" \
+      [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]] \
+      $die_width $die_height $core_width $core_height]
 
   # Keep-outs: nothing between core and die, nothing on a hard blockage
   set outside {}
