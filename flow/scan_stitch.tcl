@@ -120,6 +120,94 @@ foreach {clock numbers} $scan_chains {
   }
 }
 
+# Find the flops that reset sets
+# Holding both synchronizers in reset, a flop on an ungated clock whose D input is then constant takes that value
+# at the next edge, so the constant is carried to its outputs and the search goes on until no new flop settles.
+# Flops behind a clock gate are left out, because the gate may be closed during reset. The bench holds the reset
+# for far more edges than this needs.
+proc set_output_case {inst value} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name [[$iterm getMTerm] getName]
+    set pin [get_pins [$inst getName]/$name]
+    set_case_analysis [expr {$name in {QN Q_N} ? !$value : $value}] $pin
+    lappend pins $pin
+  }
+  return $pins
+}
+set reset_flops {}
+set case_pins {}
+set open_flops {}
+foreach inst [$block getInsts] {
+  if {[string match {*reset_sync.stages*} [$inst getName]]} {
+    dict set reset_flops [$inst getName] 0
+    lappend case_pins {*}[set_output_case $inst 0]
+    continue
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {[$inst findITerm D] eq "NULL" || $clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  if {[llength [[$clock_pin getNet] getBTerms]] > 0} {
+    lappend open_flops $inst
+  }
+}
+while {1} {
+  set settled {}
+  foreach inst $open_flops {
+    set value [sta::pin_sim_logic_value [get_pins [$inst getName]/D]]
+    if {$value in {0 1}} {
+      lappend settled $inst $value
+    }
+  }
+  if {[llength $settled] == 0} {
+    break
+  }
+  foreach {inst value} $settled {
+    dict set reset_flops [$inst getName] $value
+    lappend case_pins {*}[set_output_case $inst $value]
+  }
+  set open_flops [lmap inst $open_flops {expr {[dict exists $reset_flops [$inst getName]] ? [continue] : $inst}}]
+}
+foreach pin $case_pins {
+  unset_case_analysis $pin
+}
+progress "[dict size $reset_flops] flops on ungated clocks are set by reset"
+
+# End every chain on a flop that reset sets
+# In functional mode scan_out shows the last flop of its chain, which must be known after reset. Where the
+# location order ends on another flop, the reset flop of the chain nearest to the scan_out pin is moved to the end.
+foreach number [dict keys $chains] {
+  set order [dict get $chains $number]
+  if {[dict exists $reset_flops [lindex $order end]]} {
+    continue
+  }
+  lassign [port_place "scan_out\[$number\]"] port_x port_y
+  set best -1
+  set best_distance Inf
+  set index 0
+  foreach flop $order {
+    if {[dict exists $reset_flops $flop]} {
+      lassign [centre $flop] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "chain $number holds no flop that reset sets"
+  }
+  set flop [lindex $order $best]
+  dict set chains $number [concat [lreplace $order $best $best] [list $flop]]
+  progress [format "chain %d now ends on %s, %.1f um from scan_out" $number $flop $best_distance]
+}
+
 # Wire each chain from scan_in through its flops to scan_out
 set chain_file [open $build_dir/scan_chains.txt w]
 puts $chain_file "# Scan chains of $top on $kit, written by the scan stitch step of the layout flow"
