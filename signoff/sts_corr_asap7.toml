@@ -1,4 +1,4 @@
-include = "signoff/sts_corr_asap7.limits.toml"
+include = ["signoff/sts_corr_asap7.limits.toml", "signoff/sts_corr_asap7.power.toml"]
 design = "designs/sts_corr_asap7.json"
 
 [files]

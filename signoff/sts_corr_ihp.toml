@@ -1,4 +1,4 @@
-include = "signoff/sts_corr_ihp.limits.toml"
+include = ["signoff/sts_corr_ihp.limits.toml", "signoff/sts_corr_ihp.power.toml"]
 design = "designs/sts_corr_ihp.json"
 
 [files]
