@@ -1,0 +1,79 @@
+# Whole sign-off
+
+SIGNOFF_DIR := $(BUILD)/signoff_all
+SIGNOFF_THREADS ?= 8
+RECORD ?=
+
+# Run one step into its log and record its verdict, so that make goes on with the others
+# A step passes on exit 0, except a sign-off run, which passes only on SIGNOFF PASS and is OPEN on SIGNOFF OPEN.
+define signoff_step
+	@mkdir -p $(SIGNOFF_DIR)/logs
+	@echo "signoff: $@ started"
+	@start=$$(date +%s); \
+	if ( $(1) ) >$(SIGNOFF_DIR)/logs/$@.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	verdict=$$(grep -E '^SIGNOFF (PASS|OPEN|FAIL|PARTIAL|ERROR)' $(SIGNOFF_DIR)/logs/$@.log | tail -1 | cut -d' ' -f2); \
+	if [ -n "$$verdict" ] && [ $$result = PASS ]; then result=$$verdict; fi; \
+	seconds=$$(( $$(date +%s) - start )); \
+	echo "$@ $$result $$seconds s" >$(SIGNOFF_DIR)/$@.result; \
+	echo "signoff: $@ $$result in $$seconds s"; \
+	if [ $$result != PASS ]; then grep -E 'FAIL|OPEN|ERROR|Error' $(SIGNOFF_DIR)/logs/$@.log | tail -n 25 | sed 's/^/    /'; fi
+endef
+
+# Steps, in order: layouts, feed points, the command on each kit one at a time, then the project's own checks
+SIGNOFF_STEPS := signoff-build \
+  $(foreach kit,$(KITS),signoff-sources-$(kit)) \
+  $(foreach kit,$(KITS),signoff-run-$(kit)) \
+  $(foreach kit,$(KITS),signoff-floorplan-$(kit) signoff-clocks-$(kit) signoff-scan-$(kit) signoff-reset-$(kit) \
+    signoff-pair-$(kit))
+
+.PHONY: signoff power-sources $(SIGNOFF_STEPS)
+signoff:
+	@rm -rf $(SIGNOFF_DIR)
+	@mkdir -p $(SIGNOFF_DIR)
+	@start=$$(date +%s); \
+	for step in $(SIGNOFF_STEPS); do $(MAKE) --no-print-directory $$step || exit 1; done; \
+	echo "signoff: $(words $(SIGNOFF_STEPS)) steps in $$(( $$(date +%s) - start )) s"; \
+	cat $(addprefix $(SIGNOFF_DIR)/,$(addsuffix .result,$(SIGNOFF_STEPS))) | sed 's/^/signoff:   /'; \
+	passed=$$(cat $(SIGNOFF_DIR)/*.result | grep -c ' PASS '); \
+	echo "$$passed of $(words $(SIGNOFF_STEPS)) steps passed"; \
+	if [ $$passed -eq $(words $(SIGNOFF_STEPS)) ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi
+
+# Both kits from the checkout to GDS, side by side
+signoff-build:
+	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_THREADS) gds)
+
+# Supply feed points where the chip's straps cross the block's top straps
+# The file is generated from the routed grid and committed; a change to it shows in the checkout.
+power-sources: $(addprefix power-sources-,$(KITS))
+define sources_rules
+power-sources-$(1): $(BUILD)/$(1)/6_2_final.odb scripts/power_sources.py
+	python3 scripts/power_sources.py $(1) $(BUILD)/$(1)/6_2_final.def signoff/sts_corr_$(1).power.toml
+.PHONY: power-sources-$(1)
+
+signoff-sources-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory power-sources-$(1) && git diff --exit-code signoff/sts_corr_$(1).power.toml)
+endef
+$(foreach kit,$(KITS),$(eval $(call sources_rules,$(kit))))
+
+# The sign-off command on each kit, then the project's own checks of that kit
+define signoff_kit_rules
+signoff-run-$(1):
+	$$(call signoff_step,signoff run signoff/sts_corr_$(1).toml -j $(SIGNOFF_THREADS) $(if $(RECORD),--record))
+
+signoff-floorplan-$(1):
+	$$(call signoff_step,KIT=$(1) DEF_FILE=$(BUILD)/$(1)/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt \
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+
+signoff-clocks-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory $(1)-clocks && cat $(BUILD)/$(1)/reports/*.clocks)
+
+signoff-scan-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory scan-shift-$(1))
+
+signoff-reset-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory reset-xcheck-$(1)-rtl reset-xcheck-$(1)-synth reset-xcheck-layout-$(1))
+
+signoff-pair-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory CHECK_THREADS=$(SIGNOFF_THREADS) pair-$(1))
+endef
+$(foreach kit,$(KITS),$(eval $(call signoff_kit_rules,$(kit))))
