@@ -1,7 +1,9 @@
 # Whole sign-off
 
 SIGNOFF_DIR := $(BUILD)/signoff_all
-SIGNOFF_THREADS ?= 8
+SIGNOFF_THREADS ?= 12
+# The layouts repeat exactly only at the thread count of the recorded run
+SIGNOFF_LAYOUT_THREADS ?= 7
 RECORD ?=
 
 # Run one step into its log and record its verdict, so that make goes on with the others
@@ -40,7 +42,7 @@ signoff:
 
 # Both kits from the checkout to GDS, side by side
 signoff-build:
-	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_THREADS) gds)
+	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_LAYOUT_THREADS) gds)
 
 # Supply feed points where the chip's straps cross the block's top straps
 # The file is generated from the routed grid and committed; a change to it shows in the checkout.
@@ -74,6 +76,6 @@ signoff-reset-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory reset-xcheck-$(1)-rtl reset-xcheck-$(1)-synth reset-xcheck-layout-$(1))
 
 signoff-pair-$(1):
-	$$(call signoff_step,$(MAKE) --no-print-directory CHECK_THREADS=$(SIGNOFF_THREADS) pair-$(1))
+	$$(call signoff_step,$(MAKE) --no-print-directory CHECK_THREADS=6 pair-$(1))
 endef
 $(foreach kit,$(KITS),$(eval $(call signoff_kit_rules,$(kit))))
