@@ -13,11 +13,11 @@ clock and time the block on a chip.
 Placing a row of instances
 --------------------------
 
-Instances abut west to east with the same orientation (N). The current
-layout is 91.476 um wide and 109.620 um tall on ASAP7, and 1,100.16 um wide
-and 1,319.22 um tall on IHP, and the instance pitch of a row equals that
-width. The east edge of each instance touches the west edge of the next,
-and ``east_pol`` and ``east_blk`` of one instance meet ``west_pol`` and
+Instances abut west to east with the same orientation (N). The outline
+is frozen at 93.960 um wide and 112.320 um tall on ASAP7, and 1,153.92 um
+wide and 1,383.48 um tall on IHP, and the instance pitch of a row equals
+that width. The east edge of each instance touches the west edge of the
+next, and ``east_pol`` and ``east_blk`` of one instance meet ``west_pol`` and
 ``west_blk`` of the next pin on pin, with no wire between them. The west
 and east edges carry no other pins, and the block leaves no room there for
 your routing.
@@ -104,27 +104,27 @@ specification's limit is 350 ps on ASAP7 and 2.7 ns on IHP.
      - ``clk`` skew
      - ``pclk``, mean
    * - ASAP7 SS
-     - 229 ps, 238 ps
-     - 17 ps
-     - 62 ps
+     - 267 ps, 276 ps
+     - 24 ps
+     - 66 ps
    * - ASAP7 TT
-     - 170 ps, 176 ps
-     - 13 ps
-     - 45 ps
+     - 199 ps, 207 ps
+     - 20 ps
+     - 48 ps
    * - ASAP7 FF
-     - 138 ps, 144 ps
-     - 14 ps
-     - 36 ps
+     - 162 ps, 171 ps
+     - 18 ps
+     - 38 ps
    * - IHP slow
-     - 1.70 ns, 1.78 ns
-     - 0.17 ns
+     - 1.83 ns, 1.91 ns
+     - 0.16 ns
      - 0.43 ns
    * - IHP typical
-     - 1.08 ns, 1.14 ns
+     - 1.17 ns, 1.22 ns
      - 0.11 ns
-     - 0.27 ns
+     - 0.28 ns
    * - IHP fast
-     - 0.74 ns, 0.77 ns
+     - 0.80 ns, 0.83 ns
      - 0.07 ns
      - 0.19 ns
 
@@ -161,9 +161,43 @@ The block has one supply pair, ``VDD`` and ``VSS``.
 The block's grid is fed only where your straps cross its top straps, with
 vias down to them. The drops of the block's grid and of the chip's grid
 add, so the static IR-drop requirement is split in half. The block's own
-drop, measured from those crossings, is held to 1.5% per rail on ASAP7 and
-1.0% on IHP, and your grid must keep its share to the same 1.5% and 1.0%
-at the block's supply pins. The block's drop has not yet been measured.
+drop is held to 1.5% per rail on ASAP7 and 1.0% on IHP, and your grid must
+keep its share to the same 1.5% and 1.0% at the block's supply pins.
+
+The block's drop was measured with your straps at the pitch below, VDD and
+VSS alternating, each net at twice the block's own strap pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ASAP7
+     - IHP SG13G2
+   * - Your straps
+     - M7, vertical
+     - TopMetal2, horizontal
+   * - Pitch of each net
+     - 21.6 um
+     - 151.2 um
+   * - First VDD strap, from the core's south-west corner
+     - 5.4 um east
+     - 37.8 um north
+   * - First VSS strap
+     - 16.2 um east
+     - 113.4 um north
+   * - Feed points, VDD and VSS
+     - 55 and 44
+     - 135 and 135
+   * - Block's drop, run 009
+     - 1.35%
+     - 0.14%
+
+Use that pitch or a finer one. On IHP your straps run along the row, so
+every instance sees them at the same offset. On ASAP7 the instance pitch
+(93.96 um) is not a multiple of 21.6 um, so each instance of a row meets
+your M7 straps at another offset. Each M6 strap then gets four or five
+feed points, as in the measured case, but only the offset above was
+analysed.
 
 Hand-off views
 --------------
@@ -210,7 +244,7 @@ delays do not. Apply the same derates to the block's cells at the chip
 SPEF and again with the Liberty views, and compares the worst setup and
 hold slack at every port of the pair and on the stream link between the
 instances, at every corner. The two must agree within 10 ps on ASAP7 and
-80 ps on IHP. On the current layout they agree within 2.6 ps and 6 ps.
+80 ps on IHP. On the layouts of run 009 they agree within 3.2 ps and 6 ps.
 
 Port budgets
 ------------
@@ -334,6 +368,7 @@ the current layout. ``make scan-shift`` shifts a pattern through every
 chain of the layout's netlist and checks each ``scan_out`` against that
 list.
 
-In functional mode each ``scan_out`` shows the last flop of its chain. Some
-of those flops have no reset, so ``scan_out`` can stay unknown after reset
-until the flop is first loaded. Don't use ``scan_out`` outside shift mode.
+In functional mode each ``scan_out`` shows the last flop of its chain.
+Every chain ends on a flop that its reset sets, so ``scan_out`` is known
+after reset like the other outputs, but it carries no function outside
+shift mode.

@@ -183,10 +183,40 @@ feedthrough registers at the east edge, level with the stream pins.
 
 The outline is 1.2 times as tall as wide at 58% utilization. Scan, the
 clock tree and repair add 8 to 24% (ASAP7) and 15 to 20% (IHP) to the
-synthesized area, so until the RTL is frozen the floorplan script derives
-the core from the synthesized area times an expected growth, and prints
-the derivation. At RTL freeze the outline is fixed from the first full
-pass's routed cell area and joins the limits.
+synthesized area, so the outline was fixed at RTL freeze from the routed
+cell area of the first full pass (run 008), and it does not change after.
+The core is snapped to whole site and row pitches (on ASAP7 to pairs of
+them, so that the M1 tracks and the row pattern repeat), and the die adds
+the margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - 
+     - ASAP7
+     - IHP SG13G2
+   * - Routed cell area, run 008
+     - 5,827.9 um2 and 36 um2 of taps
+     - 894,385 um2
+   * - Core area at 58%
+     - 10,110 um2
+     - 1,542,043 um2
+   * - Core
+     - 91.800 x 110.160 um
+     - 1,133.76 x 1,360.80 um
+   * - Margins, west and east / south and north
+     - 1.08 um / 1.08 um
+     - 10.08 um / 11.34 um
+   * - Die
+     - 93.960 x 112.320 um
+     - 1,153.92 x 1,383.48 um
+   * - Die, tall to wide
+     - 1.195
+     - 1.199
+
+The floorplan script takes these figures as fixed settings and stops when
+they leave the grid. The floorplan check compares every placed design with
+them.
 
 Clocks and resets
 -----------------
@@ -221,6 +251,16 @@ The grid is fed where the chip's straps cross the block's top straps. The
 drops of the block and of the chip's grid add, so the requirement (3% per
 rail on ASAP7, 2% on IHP) is shared equally, and the block is held to 1.5%
 and 1.0% from feed points at the chip's strap pitch.
+
+The chip's straps run across the block's top straps at twice the block's
+pitch for each net, VDD and VSS alternating: on ASAP7, M7 straps 21.6 um
+apart for each net over the horizontal M6 straps (10.8 um), and on IHP,
+TopMetal2 straps 151.2 um apart for each net over the vertical TopMetal1
+straps (75.6 um). The first VDD strap lies a quarter of that pitch from
+the core's corner and the first VSS strap half a pitch further.
+``scripts/power_sources.py`` finds the crossings in the routed grid and
+writes them to ``signoff/sts_corr_<kit>.power.toml``, which sign-off reads
+as the supply sources.
 
 Budgets
 -------
@@ -272,3 +312,12 @@ for about 13 LVT gate levels (about 520 ps at the slow corner), which
 leaves room for wire and for a clock gate's delay on the launch side. Flops
 are LVT, and SLVT is kept for the few paths that repair can't fix
 otherwise.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 39986dd with the outline above. No run of the
+first full pass (runs 006 to 009) called for a further RTL change: every
+layout check passed on the frozen outline, and the remaining work was in the
+flow and the scripts. A later RTL change needs a reason from a report, a
+review or a failing test, and is listed in this section with that reason.
