@@ -40,7 +40,10 @@ bench also runs unchanged in the four-state simulator that ``tools/`` names.
      - The run, from the table of runs below.
    * - ``+seed=N``
      - Seed of the stimulus, 1 by default. The bench has its own generator,
-       so a seed gives the same run in every simulator.
+       so a seed draws the same numbers in every simulator. Runs are not
+       cycle for cycle the same, though: ``sequencing`` took 3,668 cycles
+       in the four-state simulator and 3,646 in Verilator before its last
+       extension, and the cause has not been found.
    * - ``+period_ns=T``
      - ``clk`` period, 0.801 for ASAP7 and 5.341 for IHP. Sign-off appends it
        last.
@@ -135,7 +138,7 @@ Checks in every run
 Runs
 ----
 
-Cycles are those of the ASAP7 periods, about 73,000 for the nine runs.
+Cycles are those of the ASAP7 periods, about 86,500 for the nine runs.
 Sign-off runs each once for each plusargs entry of the design description,
 in about 5 seconds of Verilator time together.
 
@@ -177,7 +180,7 @@ in about 5 seconds of Verilator time together.
        back.
      - Samples, Blocks, Results, Registers
    * - ``sequencing``
-     - 3,650
+     - 4,400
      - Early pulses inside a block, with and without a strobe, a rejected
        last pulse one and two cycles early with pulses and a strobe in the
        zero pulse, two block ends six cycles apart, strobes before the count
@@ -185,15 +188,24 @@ in about 5 seconds of Verilator time together.
        pulse still in its beats, pulses between blocks, and rejected and
        dropped counts that stop at 255. Before each case the history is
        cleared and given two full-scale blocks, so the medians that follow
-       are the codes of the case alone.
-     - Samples, Blocks, Results
+       are the codes of the case alone. A strobe rejected one and two cycles
+       after a pulse outside any block takes ``CLIP`` (20, then 100) for its
+       block, and a ``CLIP`` write (100, then 20) set up after the strobe and
+       ended some 28 cycles before the block's first accepted pulse waits for the
+       next block: full-scale samples give every median 37 or 75.
+     - Samples, Blocks, Results, Settings and their timing
    * - ``registers``
-     - 8,600
+     - 13,400
      - Reset values, unlisted bits, ignored address bits, unmapped
        addresses and writes to read-only registers, 44 changes of ``CLIP``
        and ``OFFSET`` in mid-traffic, ``BLOCK_LEN`` changed between blocks,
        and an ``OFFSET`` sweep over a ramp of codes that puts the first tap
-       at, or one past, every tap in turn, with a tie for the peak.
+       at, or one past, every tap in turn, with a tie for the peak. Then a
+       ramp of one code a tap in five levels, one a block in turn, so that
+       the five history rows all differ and every median is the middle
+       level, and 24 ``OFFSET`` values, each held for seven blocks, that put
+       the threshold at the median of every other tap f: a median of tap
+       f - 1 or f taken from the wrong rows moves the first tap.
      - Registers, Settings and their timing, Results
    * - ``core_reset``
      - 12,850
@@ -214,14 +226,19 @@ in about 5 seconds of Verilator time together.
        is low, and an APB reset with ``scan_mode`` set.
      - APB reset, APB transfers, Scan
    * - ``readback``
-     - 16,150
+     - 23,550
      - All twelve ``MEDIAN`` words read with ``FREEZE`` set during
        back-to-back blocks of 8, checked against one block and against
        ``STATUS.sequence``, ``FREEZE`` released and set again in mid-update,
        eight blocks of near-clip samples whose codes stand alone in each
        history row in turn, back-to-back reads without ``FREEZE``, and
        history clears aimed at the end of blocks of 40, each followed by a
-       readback of that block's 48 medians.
+       readback of that block's 48 medians. Then blocks of 8 with one code
+       at every tap, 0x3F and then 0x40, and ``MEDIAN8`` to ``MEDIAN11``
+       (taps 32 to 47, the group that the copy takes last) each read with
+       its setup phase in every one of the 24 cycles from a block end to
+       the next, so that some reads are served while the copy takes a
+       block. Every byte read must be that code.
      - Readback copy, History clear, Registers
 
 Figures
@@ -259,3 +276,7 @@ below.
   writes no value with higher bits set to it.
 - The result fields may change while ``rst_n`` is low and in the four
   cycles after it rises.
+- A block whose strobe pulse is rejected takes ``CLIP`` and ``BLOCK_LEN``
+  at that pulse, its first, although its first samples come with a later
+  pulse. A write set up after that pulse applies to the next block, however
+  long before the block's first accepted pulse it ends.
