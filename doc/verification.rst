@@ -251,6 +251,50 @@ result correct and no pulse rejected. Every run that sees a result prints
 last beat at the port to its ``res_valid``. Sign-off bounds them at 3 and 26.
 The RTL gives 3.00 and 14.
 
+Checks outside the testbench
+----------------------------
+
+Short scripts of the project cover what the testbench and sign-off don't.
+``make signoff`` runs each of them after the sign-off runs, and each was
+seen to fail once on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Check
+     - What it does
+     - Bad input that failed it
+   * - ``make scan-shift``
+     - Shifts a pattern through every chain of the routed netlist in shift
+       mode and compares each ``scan_out`` with the chain list that the
+       layout wrote, parity included.
+     - A copy of the ASAP7 netlist whose flop ``u_regs.bus_rdata[25]``
+       takes its scan input from its own D net: chain 3 failed, the other
+       eight passed.
+   * - ``make reset-xcheck``, ``make reset-xcheck-layout``
+     - Runs the RTL, the synthesized and the routed netlist from unknown
+       state through both resets and a few transfers, and fails on any
+       unknown control output (``res_valid``, the stream, ``scan_out``,
+       ``apb_ready``, ``apb_slverr``, read data).
+     - The RTL with the reset of ``apb_slverr`` removed
+       (``tests/cases/reset_xcheck_slverr_no_reset.patch``).
+   * - Floorplan check
+     - Holds the placed design to the frozen outline, 58% utilization
+       before the tree, 1.2 tall to 1 wide, the SLVT share on ASAP7, the
+       keep-outs, pin sides and layers, the stream pins' offsets and the
+       scan chains.
+     - A placed ASAP7 DEF with a taller die and LVT cells renamed to SLVT.
+   * - ``make clocks``
+     - Insertion, skew and the west to east port register spread at every
+       corner, after the tree and after routing.
+     - A port spread limit set below the measured spread.
+   * - ``make pair``
+     - Compares port slack of two abutted instances from the Liberty views
+       with flat timing of both netlists and their SPEF, at every corner.
+     - A model slack file with one hold slack 20 ps lower: the bus group
+       at the slow corner disagreed by 21.5 ps and the check failed.
+
 Readings of the specification
 -----------------------------
 
