@@ -230,6 +230,9 @@ Hand-off views
        ``constraints/sts_corr_<kit>_shift.sdc``
      - in the repository
 
+``make handoff`` builds all of them and copies them, with a list of their
+SHA-256 sums, to ``build/handoff/<kit>/``.
+
 The netlist and SPEF are written by the last step of the layout flow, the
 SPEF by one extraction that serves all corners. Each Liberty view is
 written in a session with its corner alone, from the functional-mode
