@@ -199,6 +199,10 @@ your M7 straps at another offset. Each M6 strap then gets four or five
 feed points, as in the measured case, but only the offset above was
 analysed.
 
+The block's layout holds filler cells in every free site but no metal
+fill. Sign-off checked it without the kit's density rules, so run your
+chip's metal fill over the block and check density at the chip.
+
 Hand-off views
 --------------
 
