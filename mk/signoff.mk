@@ -79,3 +79,31 @@ signoff-pair-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory CHECK_THREADS=6 pair-$(1))
 endef
 $(foreach kit,$(KITS),$(eval $(call signoff_kit_rules,$(kit))))
+
+# IR drop of each instance of a four-instance ASAP7 row
+# The instance pitch is not a multiple of the chip's M7 strap pitch, so instance k meets the straps shifted by
+# -k times the die width, modulo that pitch; each shift gets its feed points and a drop analysis of its own.
+IR_ROW_DIR := $(BUILD)/ir_row
+IR_ROW_INSTANCES := 1 2 3
+.PHONY: ir-row
+ir-row: $(BUILD)/asap7/6_2_final.odb scripts/power_sources.py
+	@mkdir -p $(IR_ROW_DIR)
+	@width=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/asap7/6_2_final.def); \
+	for k in $(IR_ROW_INSTANCES); do \
+	  shift=$$(python3 -c "print(round((-$$k * $$width) % 21.6, 3))"); \
+	  python3 scripts/power_sources.py asap7 $(BUILD)/asap7/6_2_final.def $(IR_ROW_DIR)/instance$$k.power.toml $$shift \
+	    >/dev/null || exit 1; \
+	  sed "s|signoff/sts_corr_asap7.power.toml|$(IR_ROW_DIR)/instance$$k.power.toml|" signoff/sts_corr_asap7.toml \
+	    >$(IR_ROW_DIR)/sts_corr_asap7_instance$$k.toml || exit 1; \
+	  grep -q instance$$k.power.toml $(IR_ROW_DIR)/sts_corr_asap7_instance$$k.toml || exit 1; \
+	done; \
+	for k in $(IR_ROW_INSTANCES); do \
+	  signoff run $(IR_ROW_DIR)/sts_corr_asap7_instance$$k.toml --only ir -j 4 --out $(IR_ROW_DIR)/instance$$k \
+	    >$(IR_ROW_DIR)/instance$$k.log 2>&1 & \
+	done; wait; failed=0; \
+	for k in $(IR_ROW_INSTANCES); do \
+	  line=$$(grep -E '^(PASS|FAIL|OPEN) +ir ' $(IR_ROW_DIR)/instance$$k.log); \
+	  drop=$$(python3 -c "import json; print('%.2f%%' % json.load(open('$(IR_ROW_DIR)/instance$$k/report.json'))['figures']['ir_drop_pct'])" 2>/dev/null); \
+	  echo "ir row: instance $$k, straps shifted $$(sed -n 's/^# The chip.s straps are shifted by //p' $(IR_ROW_DIR)/instance$$k.power.toml), drop $${drop:-none}: $$line"; \
+	  case "$$line" in PASS*) ;; *) failed=1 ;; esac; \
+	done; exit $$failed
