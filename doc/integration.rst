@@ -195,9 +195,27 @@ VSS alternating, each net at twice the block's own strap pitch.
 Use that pitch or a finer one. On IHP your straps run along the row, so
 every instance sees them at the same offset. On ASAP7 the instance pitch
 (93.96 um) is not a multiple of 21.6 um, so each instance of a row meets
-your M7 straps at another offset. Each M6 strap then gets four or five
-feed points, as in the measured case, but only the offset above was
-analysed.
+your M7 straps at another offset, and ``make ir-row`` analyses the other
+three instances of a row of four with the straps shifted accordingly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ASAP7 instance of a row
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Shift of your straps
+     - 0
+     - 14.04 um
+     - 6.48 um
+     - 20.52 um
+   * - Block's drop, run 012
+     - 1.35%
+     - 1.44%
+     - 1.17%
+     - 1.33%
 
 The block's layout holds filler cells in every free site but no metal
 fill. Sign-off checked it without the kit's density rules, so run your

@@ -22,3 +22,4 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-22,ihp,010_make_signoff,31d5647,signoff,0.505,0,0.029,0,0,894347,45875,make signoff from a clean clone; 15 of 15 steps passed; SIGNOFF PASS; record compared and passed
 2026-12-22,asap7,011_mutant_tests,03a8de8,signoff,0.0269,0,0.0050,0,0,5836.0,35865,make signoff from a clean clone with the extended bench; mutants 30 of 30 and 20 of 20; SIGNOFF PASS
 2026-12-22,ihp,011_mutant_tests,03a8de8,signoff,0.505,0,0.029,0,0,894347,45875,make signoff from a clean clone with the extended bench; mutants 30 of 30 and 20 of 20; SIGNOFF PASS
+2026-12-22,asap7,012_ir_row,97fac41,signoff,-,-,-,-,-,5836.0,35865,ir check alone with the chip's M7 straps shifted for instances 1 to 3 of a row; drops 1.44% 1.17% 1.33% against 1.5%
