@@ -24,3 +24,6 @@ equiv_run = RTL_FILES="$(RTL_$(1))" GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREAD
 # simulator for the project's own checks: the top module, then -f and a file list
 POPPY ?= poppy
 SIMULATOR = $(POPPY) sim -nospecify --threads $(THREADS) --top
+
+# layout tool for the project's own scripts: a command that takes the thread count, then the script
+LAYOUT_SESSION = $(LAYPNR) -no_splash -exit -threads
