@@ -3,7 +3,8 @@
 CHECKS := $(BUILD)/checks
 CHECK_THREADS ?= 4
 
-# The tool setup gives SIMULATOR, a command that takes the top module, then -f and a file list
+# The tool setup gives SIMULATOR, a command that takes the top module, then -f and a file list, and
+# LAYOUT_SESSION, a command that takes the thread count, then a script
 require_simulator = $(if $(strip $(SIMULATOR)),,$(error no simulator command: the tool setup in tools/ must set SIMULATOR))
 
 # Latest netlist of each kit's layout, and the chains stitched into it
@@ -88,9 +89,9 @@ FINAL_NETLIST_ihp ?= $(BUILD)/ihp/6_2_final.v
 views: $(addprefix views-,$(KITS))
 pair: $(addprefix pair-,$(KITS))
 
-# One laypnr session of script $(1) for kit $(2), logged to $(3), with the settings $(4)
+# One layout session of script $(1) for kit $(2), logged to $(3), with the settings $(4)
 check_session = @mkdir -p $(dir $(3)) && KIT=$(2) $(4) \
-  $(LAYPNR) -no_splash -exit -threads $(CHECK_THREADS) $(1) >$(3) 2>&1 \
+  $(LAYOUT_SESSION) $(CHECK_THREADS) $(1) >$(3) 2>&1 \
   || { grep -E '^(VIEWS|PAIR)|ERROR|Error' $(3) | tail -20; echo "failed, see $(3)"; exit 1; }
 
 define view_rules
@@ -121,7 +122,7 @@ $(PAIR_DIR)/$(1)/slack_model_%.txt: $(VIEWS_DIR)/$(1)/sts_corr_%.lib scripts/pai
 	  MODE=model CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) VIEW_DIR=$(VIEWS_DIR)/$(1))
 
 pair-$(1): $(foreach corner,$(VIEW_CORNERS_$(1)),$(PAIR_DIR)/$(1)/slack_flat_$(corner).txt $(PAIR_DIR)/$(1)/slack_model_$(corner).txt)
-	@KIT=$(1) MODE=compare OUT_DIR=$(PAIR_DIR)/$(1) $(LAYPNR) -no_splash -exit scripts/pair_compare.tcl \
+	@KIT=$(1) MODE=compare OUT_DIR=$(PAIR_DIR)/$(1) $(LAYOUT_SESSION) 1 scripts/pair_compare.tcl \
 	  >$(PAIR_DIR)/$(1)/logs/compare.log 2>&1; status=$$$$?; grep -E '^PAIR' $(PAIR_DIR)/$(1)/logs/compare.log; exit $$$$status
 .PHONY: pair-$(1)
 endef
