@@ -176,7 +176,7 @@ At each block end the correlator computes, per tap, the magnitude of the
 sum and its log code, and writes the code into the history, which holds
 the last five blocks:
 
-- m = (max(|I|, |Q|) + floor(min(|I|, |Q|) / 4)) >> 2, at most 40,640.
+- ``m = (max(|I|, |Q|) + floor(min(|I|, |Q|) / 4)) >> 2``, at most 40,640.
 - A magnitude below 16 is its own code. Otherwise, with the leading one of
   m at bit p, the code is (p - 3) x 16 plus bits p-1 to p-4 of m. Codes run
   from 0 to 207 and rise with m.
