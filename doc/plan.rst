@@ -321,3 +321,21 @@ first full pass (runs 006 to 009) called for a further RTL change: every
 layout check passed on the frozen outline, and the remaining work was in the
 flow and the scripts. A later RTL change needs a reason from a report, a
 review or a failing test, and is listed in this section with that reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 35
+
+   * - Change
+     - Reason
+     - Effect on the netlist
+   * - The three concurrent assertions in ``corr_ctrl`` and
+       ``corr_combine`` are disabled while the internal reset is not a
+       known 1, in place of while it is 0.
+     - Every testbench run failed in the four-state simulator, because the
+       internal reset is unknown until the reset synchronizer has clocked,
+       and an unknown reset did not disable the assertions
+       (``make bench-sim``, see the verification guide, Checks outside
+       the testbench).
+     - None. Synthesis reads no assertion, and both kits' synthesized
+       netlists are byte for byte those of the freeze.
