@@ -28,7 +28,9 @@ or ``designs/sts_corr_ihp.json``) followed by the two bench files:
 
 The RTL instantiates the kit's clock-gate cell, so a run outside sign-off
 needs a model of that cell among the files. Sign-off supplies its own. The
-bench also runs unchanged in the four-state simulator that ``tools/`` names.
+bench also runs unchanged in the four-state simulator that ``tools/`` names:
+``make bench-sim`` runs every entry of the design description there, with
+the kit's cell models, and CI runs it on both kits.
 
 .. list-table::
    :header-rows: 1
@@ -279,6 +281,15 @@ seen to fail once on a bad input.
        ``apb_ready``, ``apb_slverr``, read data).
      - The RTL with the reset of ``apb_slverr`` removed
        (``tests/cases/reset_xcheck_slverr_no_reset.patch``).
+   * - ``make bench-sim``
+     - Runs the testbench's nine runs on each kit's RTL in the four-state
+       simulator, which starts every register and the internal resets
+       unknown, and fails on a simulator error line, a failed assertion, a
+       non-zero exit or a missing ``BENCH PASS``.
+     - The RTL of the freeze, whose assertions were disabled only by a low
+       internal reset: every run of both kits failed on the assertion in
+       ``corr_ctrl`` at 2 ns, before the reset synchronizer had clocked.
+       An assertion made false after reset also failed all nine runs.
    * - Floorplan check
      - Holds the placed design to the frozen outline, 58% utilization
        before the tree, 1.2 tall to 1 wide, the SLVT share on ASAP7, the

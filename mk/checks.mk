@@ -13,8 +13,8 @@ LAYOUT_NETLIST_ihp ?= $(firstword $(wildcard $(BUILD)/ihp/6_2_final.v) $(BUILD)/
 CHAIN_FILE_asap7 ?= $(BUILD)/asap7/scan_chains.txt
 CHAIN_FILE_ihp ?= $(BUILD)/ihp/scan_chains.txt
 
-.PHONY: checks scan-shift reset-xcheck reset-xcheck-layout
-checks: scan-shift reset-xcheck
+.PHONY: checks scan-shift reset-xcheck reset-xcheck-layout bench-sim
+checks: scan-shift reset-xcheck bench-sim
 
 # Cell models
 # The ASAP7 models exist for RVT alone, so each threshold gets a run-time copy under its own cell names.
@@ -72,6 +72,17 @@ reset-xcheck-layout-$(1): $(CHECKS)/cells/$(1).f
 .PHONY: reset-xcheck-$(1)-rtl reset-xcheck-$(1)-synth reset-xcheck-layout-$(1)
 endef
 $(foreach kit,$(KITS),$(eval $(call reset_xcheck_rules,$(kit))))
+
+# Testbench runs on the RTL of each kit in the four-state simulator
+bench-sim: $(addprefix bench-sim-,$(KITS))
+define bench_sim_rules
+bench-sim-$(1): $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@SIMULATOR="$$(SIMULATOR)" tclsh scripts/bench_sim.tcl $(1) $(CHECKS)/cells/$(1).f \
+	  $(CHECKS)/bench_sim/$(1) designs/sts_corr_$(1).json
+.PHONY: bench-sim-$(1)
+endef
+$(foreach kit,$(KITS),$(eval $(call bench_sim_rules,$(kit))))
 
 # Block views and the two-instance timing, from each kit's routed database
 VIEWS_DIR := $(CHECKS)/views

@@ -7,7 +7,7 @@ CI_THREADS ?= 6
 CI_JOBS ?= 6
 
 # Every step of both kits, none of them a file
-CI_STEPS := $(foreach kit,$(CI_KITS),ci-function-$(kit) ci-place-$(kit) ci-equiv-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
+CI_STEPS := $(foreach kit,$(CI_KITS),ci-function-$(kit) ci-bench-sim-$(kit) ci-place-$(kit) ci-equiv-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
 .SECONDARY: $(CI_STEPS)
 
 # Run one step into its log and record PASS or FAIL, so that make goes on with the others
@@ -39,6 +39,10 @@ ci:
 # Lock, design and bench on the sources
 ci-function-%:
 	$(call ci_step,signoff run signoff/sts_corr_$*.toml --only $(CI_FUNCTION_CHECKS) -j $(CI_THREADS) --out $(CI_DIR)/$*_function)
+
+# Testbench runs in the four-state simulator
+ci-bench-sim-%:
+	$(call ci_step,$(MAKE) --no-print-directory bench-sim-$*)
 
 # Flow through placement, scan stitched
 ci-place-%:

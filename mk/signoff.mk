@@ -5,6 +5,7 @@ SIGNOFF_THREADS ?= 12
 # The layouts repeat exactly only at the thread count of the recorded run
 SIGNOFF_LAYOUT_THREADS ?= 7
 RECORD ?=
+RELEASE ?=
 
 # Run one step into its log and record its verdict, so that make goes on with the others
 # A step passes on exit 0, except a sign-off run, which passes only on SIGNOFF PASS and is OPEN on SIGNOFF OPEN.
@@ -26,7 +27,7 @@ SIGNOFF_STEPS := signoff-build \
   $(foreach kit,$(KITS),signoff-sources-$(kit)) \
   $(foreach kit,$(KITS),signoff-run-$(kit)) \
   $(foreach kit,$(KITS),signoff-floorplan-$(kit) signoff-clocks-$(kit) signoff-scan-$(kit) signoff-reset-$(kit) \
-    signoff-pair-$(kit))
+    signoff-bench-sim-$(kit) signoff-pair-$(kit))
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -60,7 +61,7 @@ $(foreach kit,$(KITS),$(eval $(call sources_rules,$(kit))))
 # The sign-off command on each kit, then the project's own checks of that kit
 define signoff_kit_rules
 signoff-run-$(1):
-	$$(call signoff_step,signoff run signoff/sts_corr_$(1).toml -j $(SIGNOFF_THREADS) $(if $(RECORD),--record))
+	$$(call signoff_step,signoff run signoff/sts_corr_$(1).toml -j $(SIGNOFF_THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release))
 
 signoff-floorplan-$(1):
 	$$(call signoff_step,KIT=$(1) DEF_FILE=$(BUILD)/$(1)/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt \
@@ -74,6 +75,9 @@ signoff-scan-$(1):
 
 signoff-reset-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory reset-xcheck-$(1)-rtl reset-xcheck-$(1)-synth reset-xcheck-layout-$(1))
+
+signoff-bench-sim-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory bench-sim-$(1))
 
 signoff-pair-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory CHECK_THREADS=6 pair-$(1))
