@@ -42,10 +42,13 @@ the kit's cell models, and CI runs it on both kits.
      - The run, from the table of runs below.
    * - ``+seed=N``
      - Seed of the stimulus, 1 by default. The bench has its own generator,
-       so a seed draws the same numbers in every simulator. Runs are not
-       cycle for cycle the same, though: ``sequencing`` took 3,668 cycles
-       in the four-state simulator and 3,646 in Verilator before its last
-       extension, and the cause has not been found.
+       so a seed draws the same numbers in every simulator. Each draw
+       stands in a statement of its own, because simulators evaluate a
+       call's arguments in different orders, and Verilator made a draw
+       inside a replication on every cycle, even in a branch that was not
+       taken. With that, Verilator and the four-state simulator drove the
+       same inputs in every cycle of all nine runs at ASAP7 periods
+       (compared once by a cycle trace, run 014).
    * - ``+period_ns=T``
      - ``clk`` period, 0.801 for ASAP7 and 5.341 for IHP. Sign-off appends it
        last.
