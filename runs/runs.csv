@@ -29,3 +29,5 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-22,ihp,014_release_bars,d1f8e21,signoff,0.505,0,0.029,0,0,894347,45875,make signoff RELEASE=1 from a clean clone after the assertion change and with the four-state bench runs; 17 of 17 steps; SIGNOFF PASS with --release; same DEF and figures as 013
 2026-12-22,asap7,015_bench_draws,fc7a101,signoff,0.0269,0,0.0050,0,0,5836.0,35865,make signoff RELEASE=1 from a clean clone with the bench's draws in written order; 17 of 17 steps; SIGNOFF PASS with --release; mutants 30 of 30 and 20 of 20; same DEF as 013; power 15.386 mW
 2026-12-22,ihp,015_bench_draws,fc7a101,signoff,0.505,0,0.029,0,0,894347,45875,make signoff RELEASE=1 from a clean clone with the bench's draws in written order; 17 of 17 steps; SIGNOFF PASS with --release; mutants 30 of 30 and 20 of 20; same DEF as 013; power 67.09 mW
+2026-12-22,asap7,016_drc_seeds,fc7a101,signoff,-,-,-,-,0,5836.0,35865,drc check alone with seeds 2 to 5 on the layout of run 015; 36 windows each; 0 violations in every run
+2026-12-22,ihp,016_drc_seeds,fc7a101,signoff,-,-,-,-,0,894347,45875,drc check alone without --release on the layout of run 015; the kit's extra rules ran; 0 violations
