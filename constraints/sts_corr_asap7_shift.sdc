@@ -16,11 +16,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Hold the test controls
-# Shift mode: every scan flop loads its scan input and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Hold the test mode
 # Shift mode: the resets come straight from their pins, bypassing the synchronizers.
 set_case_analysis 1 [get_ports scan_mode]
+# scan_en is left free so that its tree to every scan flop and clock gate is timed at the shift clock, and so is the
+# capture cycle that follows a shift. The tester switches it between shift and capture at that clock.
 
 # Derate for on-chip variation
 set_timing_derate -early -cell_delay 0.95
