@@ -15,12 +15,24 @@ proc progress {text} {
 }
 
 # Worst slack over the paths that start at, end at or pass an object, or "none" where nothing is timed
-proc worst_slack {option object delay} {
-  set paths [find_timing_paths $option $object -path_delay $delay -group_path_count 1 -sort_by_slack]
+proc worst_slack {option object delay args} {
+  set selection [expr {$option eq "" ? $args : [concat [list $option $object] $args]}]
+  set paths [find_timing_paths {*}$selection -path_delay $delay -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return none
   }
   return [format %.4f [get_property [lindex $paths 0] slack]]
+}
+
+# Pins of a list whose full name lies under an instance
+proc filter_by_instance {pins instance} {
+  set kept {}
+  foreach pin $pins {
+    if {[string match "$instance/*" [get_full_name $pin]]} {
+      lappend kept $pin
+    }
+  }
+  return $kept
 }
 
 switch $mode {
@@ -44,6 +56,7 @@ switch $mode {
     link_design ${top}_pair
     read_sdc $pair_dir/${top}_pair_$kit.sdc
     if {$mode eq "flat"} {
+      read_sdc $pair_dir/${top}_pair_${kit}_inside.sdc
       foreach instance {u_0 u_1} {
         read_spef -path $instance $::env(SPEF_FILE)
       }
@@ -72,6 +85,32 @@ switch $mode {
     }
     close $report
     progress "$mode timing at $corner: $ports ports and 2 links in $file"
+
+    # Take the worst slack between registers, over the pair and inside each instance
+    # Port slack is left out here, because the pair counts port delays from the clock pins and not from the mean
+    # arrival at the registers, so it does not judge the budgets.
+    if {$mode eq "flat"} {
+      set file $out_dir/worst_flat_$corner.txt
+      set report [open $file w]
+      puts $report "# paths between registers, setup slack, hold slack (flat timing, corner $corner)"
+      set clock_pins [all_registers -clock_pins]
+      set data_pins [all_registers -data_pins]
+      puts $report "pair [worst_slack -from $clock_pins max -to $data_pins] [worst_slack -from $clock_pins min -to $data_pins]"
+      foreach instance {u_0 u_1} {
+        set starts [filter_by_instance $clock_pins $instance]
+        set ends [filter_by_instance $data_pins $instance]
+        progress "$instance: [llength $starts] register clock pins and [llength $ends] register data pins"
+        if {[llength $starts] == 0 || [llength $ends] == 0} {
+          error "no registers found in $instance"
+        }
+        set setup [worst_slack -from $starts max -to $ends]
+        set hold [worst_slack -from $starts min -to $ends]
+        puts $report "inside_$instance $setup $hold"
+        report_checks -from $starts -to $ends -path_delay min_max -digits 4
+      }
+      close $report
+      progress "flat timing at $corner: worst slack between registers of the pair and inside each instance in $file"
+    }
   }
 
   compare {
@@ -182,14 +221,54 @@ switch $mode {
         }
       }
     }
+
+    # Judge the worst flat slack between registers of the pair and inside each instance at each corner
+    set heading [format "%-6s %-10s %10s %10s" corner paths setup hold]
+    puts $table ""
+    puts $table $heading
+    progress $heading
+    foreach corner [dict keys $view_corners] {
+      set file $out_dir/worst_flat_$corner.txt
+      if {![file readable $file]} {
+        progress "$corner: no worst flat slack ($file)"
+        incr failures
+        continue
+      }
+      set rows 0
+      set input [open $file]
+      while {[gets $input line] >= 0} {
+        if {[string match "#*" $line]} {
+          continue
+        }
+        if {[llength $line] != 3} {
+          error "cannot read line of $file: $line"
+        }
+        lassign $line name setup hold
+        set line [format "%-6s %-10s %10s %10s" $corner $name $setup $hold]
+        puts $table $line
+        progress $line
+        foreach check {setup hold} slack [list $setup $hold] {
+          if {$slack eq "none" || $slack < 0} {
+            progress "$corner: $check slack of $name is $slack"
+            incr failures
+          }
+        }
+        incr rows
+      }
+      close $input
+      if {$rows != 3} {
+        progress "$corner: $rows rows in $file, not 3"
+        incr failures
+      }
+    }
     close $table
 
     if {$failures > 0} {
-      progress "$failures groups disagree by more than $view_tolerance $unit, or could not be compared"
+      progress "$failures groups disagree by more than $view_tolerance $unit, miss in flat timing, or could not be compared"
       puts "PAIR COMPARE FAIL"
       exit 1
     }
-    progress "every port and both links agree within $view_tolerance $unit at every corner"
+    progress "every port and both links agree within $view_tolerance $unit, and flat timing meets, at every corner"
     puts "PAIR COMPARE PASS"
   }
 
