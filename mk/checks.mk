@@ -121,7 +121,7 @@ views-$(1): $(VIEWS_DIR)/$(1)/sts_corr.lef $(foreach corner,$(VIEW_CORNERS_$(1))
 .PHONY: views-$(1)
 
 $(PAIR_DIR)/$(1)/slack_flat_%.txt: $(FINAL_DB_$(1)) scripts/pair_compare.tcl pair/sts_corr_pair.v pair/sts_corr_pair_$(1).sdc \
-    pair/corners.tcl
+    pair/sts_corr_pair_$(1)_inside.sdc pair/corners.tcl
 	@echo "$(1): flat timing of two instances at $$*"
 	$$(call check_session,scripts/pair_compare.tcl,$(1),$(PAIR_DIR)/$(1)/logs/flat_$$*.log,\
 	  MODE=flat CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) NETLIST_FILE=$(FINAL_NETLIST_$(1)) SPEF_FILE=$(FINAL_SPEF_$(1)))
@@ -138,3 +138,31 @@ pair-$(1): $(foreach corner,$(VIEW_CORNERS_$(1)),$(PAIR_DIR)/$(1)/slack_flat_$(c
 .PHONY: pair-$(1)
 endef
 $(foreach kit,$(KITS),$(eval $(call view_rules,$(kit))))
+
+# Scan enable paths in the shift mode on the routed layout, one session a corner
+SCAN_ENABLE_DIR := $(CHECKS)/scan_enable
+.PHONY: scan-enable
+scan-enable: $(addprefix scan-enable-,$(KITS))
+define scan_enable_rules
+scan-enable-$(1): $(FINAL_DB_$(1)) scripts/scan_enable.tcl $(SHIFT_SDC_$(1))
+	@mkdir -p $(SCAN_ENABLE_DIR)
+	@failed=0; for corner in slow fast; do \
+	  KIT=$(1) CORNER=$$$$corner DEF_FILE=$(BUILD)/$(1)/6_2_final.def SPEF_FILE=$(FINAL_SPEF_$(1)) SDC_FILE=$(SHIFT_SDC_$(1)) \
+	  openroad -no_init -no_splash -exit scripts/scan_enable.tcl >$(SCAN_ENABLE_DIR)/$(1)_$$$$corner.txt 2>&1 || failed=1; \
+	  grep -E '^scan enable' $(SCAN_ENABLE_DIR)/$(1)_$$$$corner.txt; \
+	done; exit $$$$failed
+.PHONY: scan-enable-$(1)
+endef
+$(foreach kit,$(KITS),$(eval $(call scan_enable_rules,$(kit))))
+
+# Placed cells after each layout step
+CELL_COUNT_DIR := $(CHECKS)/cell_count
+.PHONY: cell-count
+cell-count: $(addprefix cell-count-,$(KITS))
+define cell_count_rules
+cell-count-$(1): $(FINAL_DB_$(1)) scripts/cell_count.tcl
+	@mkdir -p $(CELL_COUNT_DIR)
+	@tclsh scripts/cell_count.tcl $(1) $(BUILD)/$(1) $(CELL_COUNT_DIR)/$(1).csv | grep -v counting
+.PHONY: cell-count-$(1)
+endef
+$(foreach kit,$(KITS),$(eval $(call cell_count_rules,$(kit))))

@@ -27,7 +27,7 @@ SIGNOFF_STEPS := signoff-build \
   $(foreach kit,$(KITS),signoff-sources-$(kit)) \
   $(foreach kit,$(KITS),signoff-run-$(kit)) \
   $(foreach kit,$(KITS),signoff-floorplan-$(kit) signoff-clocks-$(kit) signoff-scan-$(kit) signoff-reset-$(kit) \
-    signoff-bench-sim-$(kit) signoff-pair-$(kit))
+    signoff-bench-sim-$(kit) signoff-pair-$(kit) signoff-scan-enable-$(kit) signoff-cells-$(kit))
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -81,6 +81,12 @@ signoff-bench-sim-$(1):
 
 signoff-pair-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory CHECK_THREADS=6 pair-$(1))
+
+signoff-scan-enable-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory scan-enable-$(1))
+
+signoff-cells-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory cell-count-$(1) && cat $(CELL_COUNT_DIR)/$(1).csv)
 endef
 $(foreach kit,$(KITS),$(eval $(call signoff_kit_rules,$(kit))))
 

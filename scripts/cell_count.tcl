@@ -1,0 +1,118 @@
+# Cell count by layout step
+
+lassign $argv kit build_dir out_file
+if {$out_file eq ""} {
+  puts "usage: tclsh cell_count.tcl KIT BUILD_DIR OUT_FILE"
+  exit 2
+}
+
+proc progress {text} {
+  puts "CELLS: $text"
+}
+
+# Steps in flow order, each with the DEF it writes
+set steps {
+  2_1_floorplan synthesis
+  3_1_global_place "global placement"
+  3_2_scan_stitch "scan stitching"
+  3_3_repair "design repair"
+  4_1_clock_trunk "clock trunk"
+  4_2_clock_tree "clock tree"
+  4_3_clock_repair "repair after the tree"
+  4_4_shift_repair "shift-mode hold repair"
+  5_2_route_repair "repair after global route"
+  5_4_antenna "antenna repair"
+  6_2_final final
+}
+
+# Class of a placed cell, from the name that its step gave it
+# Fill, decap, taps and end caps are physical cells, which the placed count leaves out.
+proc cell_class {name master} {
+  if {[regexp -nocase {FILL|DECAP|TAPCELL} $master]} {
+    return physical
+  }
+  # Design and timing repair share the buffer names, so their split is read from the step that adds them.
+  foreach {pattern class} {
+    hold* hold
+    clkbuf* clock clkload* clock clock_* clock
+    input* port output* port
+    rebuffer* repair remap* repair split* repair gate_clone* repair
+    fanout* repair max_* repair load* repair wire* repair
+    ANTENNA* antenna
+  } {
+    if {[string match $pattern $name]} {
+      return $class
+    }
+  }
+  return synthesized
+}
+
+# Count the cells of one DEF by class, and the flops and clock gates by master
+proc count_def {file} {
+  set counts [dict create]
+  set input [open $file]
+  set inside 0
+  while {[gets $input line] >= 0} {
+    if {!$inside} {
+      if {[string match "COMPONENTS *" $line]} {
+        set inside 1
+      }
+      continue
+    }
+    if {[string match "END COMPONENTS*" $line]} {
+      break
+    }
+    if {![regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master]} {
+      continue
+    }
+    set name [string map {\\ {}} $name]
+    set class [cell_class $name $master]
+    dict incr counts $class
+    if {$class ne "physical"} {
+      dict incr counts placed
+      if {[regexp -nocase {^(sg13g2_)?s?df|^S?DFF|^ASYNC_DFF} $master]} {
+        dict incr counts flops
+      }
+      if {[regexp -nocase {^SDF|^sg13g2_sdf} $master]} {
+        dict incr counts scan_flops
+      }
+      if {[regexp -nocase {^ICG|lgcp} $master]} {
+        dict incr counts clock_gates
+      }
+    }
+  }
+  close $input
+  if {!$inside} {
+    error "no COMPONENTS section in $file"
+  }
+  return $counts
+}
+
+set classes {synthesized port repair clock hold antenna}
+set columns [concat step placed $classes flops scan_flops clock_gates]
+set output [open $out_file w]
+puts $output "# placed cells after each layout step of $kit, by the class of their names"
+puts $output [join $columns ,]
+set previous ""
+foreach {stage title} $steps {
+  set file $build_dir/$stage.def
+  if {![file readable $file]} {
+    error "missing $file"
+  }
+  progress "counting $file"
+  set counts [count_def $file]
+  set row [list $stage]
+  foreach column [lrange $columns 1 end] {
+    lappend row [expr {[dict exists $counts $column] ? [dict get $counts $column] : 0}]
+  }
+  puts $output [join $row ,]
+  set placed [lindex $row 1]
+  if {$previous eq ""} {
+    progress [format "%-28s %6d placed" $title $placed]
+  } else {
+    progress [format "%-28s %6d placed, %+d" $title $placed [expr {$placed - $previous}]]
+  }
+  set previous $placed
+}
+close $output
+progress "table in $out_file"
