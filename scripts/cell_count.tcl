@@ -10,9 +10,33 @@ proc progress {text} {
   puts "CELLS: $text"
 }
 
+set project [file normalize [file join [file dirname [info script]] ..]]
+source $project/flow/design.tcl
+source $project/flow/$kit.tcl
+
+# Read the size of every cell from the kit's LEF files
+set cell_area [dict create]
+foreach lef $cell_lefs {
+  set input [open $lef]
+  set macro ""
+  while {[gets $input line] >= 0} {
+    if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+      set macro $name
+    } elseif {$macro ne "" && [regexp {^\s*SIZE\s+(\S+)\s+BY\s+(\S+)} $line -> width height]} {
+      dict set cell_area $macro [expr {$width * $height}]
+      set macro ""
+    }
+  }
+  close $input
+}
+if {[dict size $cell_area] == 0} {
+  error "no cell sizes in $cell_lefs"
+}
+
 # Steps in flow order, each with the DEF it writes
 set steps {
   2_1_floorplan synthesis
+  2_4_scan_swap "scan flop swap"
   3_1_global_place "global placement"
   3_2_scan_stitch "scan stitching"
   3_3_repair "design repair"
@@ -49,7 +73,8 @@ proc cell_class {name master} {
 
 # Count the cells of one DEF by class, and the flops and clock gates by master
 proc count_def {file} {
-  set counts [dict create]
+  global cell_area
+  set counts [dict create area 0.0]
   set input [open $file]
   set inside 0
   while {[gets $input line] >= 0} {
@@ -70,6 +95,10 @@ proc count_def {file} {
     dict incr counts $class
     if {$class ne "physical"} {
       dict incr counts placed
+      if {![dict exists $cell_area $master]} {
+        error "no size for $master of $name in the kit's LEF files"
+      }
+      dict set counts area [expr {[dict get $counts area] + [dict get $cell_area $master]}]
       if {[regexp -nocase {^(sg13g2_)?s?df|^S?DFF|^ASYNC_DFF} $master]} {
         dict incr counts flops
       }
@@ -89,7 +118,7 @@ proc count_def {file} {
 }
 
 set classes {synthesized port repair clock hold antenna}
-set columns [concat step placed $classes flops scan_flops clock_gates]
+set columns [concat step placed area $classes flops scan_flops clock_gates]
 set output [open $out_file w]
 puts $output "# placed cells after each layout step of $kit, by the class of their names"
 puts $output [join $columns ,]
@@ -105,14 +134,17 @@ foreach {stage title} $steps {
   foreach column [lrange $columns 1 end] {
     lappend row [expr {[dict exists $counts $column] ? [dict get $counts $column] : 0}]
   }
+  lset row 2 [format %.1f [lindex $row 2]]
   puts $output [join $row ,]
-  set placed [lindex $row 1]
+  lassign [lrange $row 1 2] placed area
   if {$previous eq ""} {
-    progress [format "%-28s %6d placed" $title $placed]
+    progress [format "%-28s %6d placed, %10.1f um2" $title $placed $area]
   } else {
-    progress [format "%-28s %6d placed, %+d" $title $placed [expr {$placed - $previous}]]
+    lassign $previous previous_placed previous_area
+    progress [format "%-28s %6d placed, %10.1f um2, %+5d cells, %+9.1f um2" $title $placed $area \
+      [expr {$placed - $previous_placed}] [expr {$area - $previous_area}]]
   }
-  set previous $placed
+  set previous [list $placed $area]
 }
 close $output
 progress "table in $out_file"
