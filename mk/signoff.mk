@@ -6,6 +6,10 @@ SIGNOFF_THREADS ?= 12
 SIGNOFF_LAYOUT_THREADS ?= 7
 RECORD ?=
 RELEASE ?=
+# The command writes the record only in a run without the release bars, which compare against it
+ifneq ($(and $(RECORD),$(RELEASE)),)
+$(error give RECORD=1 and RELEASE=1 in separate runs: record first, commit runs/signoff.csv, then release)
+endif
 
 # Run one step into its log and record its verdict, so that make goes on with the others
 # A step passes on exit 0, except a sign-off run, which passes only on SIGNOFF PASS and is OPEN on SIGNOFF OPEN.
