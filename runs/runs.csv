@@ -31,3 +31,9 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-22,ihp,015_bench_draws,fc7a101,signoff,0.505,0,0.029,0,0,894347,45875,make signoff RELEASE=1 from a clean clone with the bench's draws in written order; 17 of 17 steps; SIGNOFF PASS with --release; mutants 30 of 30 and 20 of 20; same DEF as 013; power 67.09 mW
 2026-12-22,asap7,016_drc_seeds,fc7a101,signoff,-,-,-,-,0,5836.0,35865,drc check alone with seeds 2 to 5 on the layout of run 015; 36 windows each; 0 violations in every run
 2026-12-22,ihp,016_drc_seeds,fc7a101,signoff,-,-,-,-,0,894347,45875,drc check alone without --release on the layout of run 015; the kit's extra rules ran; 0 violations
+2026-12-22,asap7,017_scan_enable_shift,ba45657,signoff,0.0271,0,0.0045,0,-,5836.3,35866,sign-off timing on the layout of run 015 with scan_en free in the shift mode: hold -59.2 ps at SS (scan_en to u_combine.quad_valid SE); after the flow's shift-mode hold repair (25 buffers) every timing check passes
+2026-12-22,ihp,017_scan_enable_shift,ba45657,signoff,0.499,0,0.030,0,-,894343,45864,sign-off timing on the layout of run 015 with scan_en free in the shift mode: hold -0.008 ns at fast (two SCE pins); after the flow's shift-mode hold repair (19 buffers) every timing check passes
+2026-12-22,asap7,018_size,9d829e7,synth,-,-,-,-,-,-,27919,trial synthesis with TAPS 32 in a scratch clone; 6338 flops; not placed; 48 taps give 32296
+2026-12-22,ihp,018_size,9d829e7,synth,-,-,-,-,-,-,32504,trial synthesis with TAPS 32 in a scratch clone; 6338 flops; not placed; 48 taps give 39498
+2026-12-22,asap7,019_record,9d829e7,signoff,0.0271,0,0.0045,0,0,5836.3,35866,make signoff from a clean clone (19 of 21 steps; the two sign-off steps refused --record with --release) then --record; SIGNOFF PASS; goals met; 40335 timed endpoints; pair flat between registers +9.3 ps setup and +4.9 ps hold
+2026-12-22,ihp,019_record,9d829e7,signoff,0.499,0,0.030,0,0,894343,45864,make signoff from a clean clone (19 of 21 steps; the two sign-off steps refused --record with --release) then --record; SIGNOFF PASS with the kit's extra DRC rules; goals met; pair flat between registers +0.494 ns setup and +0.067 ns hold
