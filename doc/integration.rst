@@ -269,7 +269,15 @@ delays do not. Apply the same derates to the block's cells at the chip
 SPEF and again with the Liberty views, and compares the worst setup and
 hold slack at every port of the pair and on the stream link between the
 instances, at every corner. The two must agree within 10 ps on ASAP7 and
-80 ps on IHP. On the layouts of run 009 they agree within 3.2 ps and 6 ps.
+80 ps on IHP. The flat timing also applies each instance's crossing
+exceptions and times every path between registers, inside both instances
+and across the stream link, at every corner, and the check fails on a
+negative slack. Port slack of the pair counts from the clock at the pair's
+pins, not from the mean arrival at the registers, so it serves only the
+comparison and does not judge the budgets. The flat timing runs in the
+layout tool's timer, which adds delay where two inputs of a gate switch
+together. It reads setup inside the ASAP7 block about 18 ps lower than
+sign-off does (run 019).
 
 Port budgets
 ------------
@@ -354,10 +362,19 @@ Scan
      - 1
      - 1
      - both at 100 MHz (ASAP7) or 25 MHz (IHP)
+   * - Capture
+     - 1
+     - 0
+     - as in shift
 
 In shift mode ``scan_mode`` bypasses the reset synchronizers, and
 ``scan_en`` opens every clock gate. Hold ``rst_n`` and ``preset_n`` high
-while the chains shift. The chains are stitched by location after the first
+while the chains shift. Switch ``scan_en`` between shift and capture
+cycles at the shift clock, within its budget of 30% of the shift period.
+The shift-mode constraints leave ``scan_en`` free, so its tree to every
+scan flop and clock gate and the capture cycle are both timed at the
+shift period. ``make scan-enable`` reports the worst paths from
+``scan_en``. The chains are stitched by location after the first
 global placement. Chains 0 to 7 hold the ``clk`` flops and chain 8 the
 ``pclk`` flops. The twelve flops of the synchronizers are on no chain.
 

@@ -345,7 +345,8 @@ Scan
 ----
 
 In shift mode ``scan_mode`` and ``scan_en`` are 1, and both clocks run at
-100 MHz (ASAP7) or 25 MHz (IHP). ``scan_mode`` bypasses the reset
+100 MHz (ASAP7) or 25 MHz (IHP). A capture cycle at the same clocks has
+``scan_mode`` at 1 and ``scan_en`` at 0. ``scan_mode`` bypasses the reset
 synchronizers, so ``rst_n`` and ``preset_n`` drive the resets directly,
 and ``scan_en`` opens every clock gate. Chains 0 to 7 hold the ``clk``
 flops and chain 8 the ``pclk`` flops. ASAP7's scan flop has only an

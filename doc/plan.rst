@@ -146,6 +146,119 @@ checks that the hold registers are never reloaded before S13 has read
 them. With pulses
 three or more cycles apart, block ends are at least 24 cycles apart.
 
+Size
+----
+
+The specification put the block at about 45,000 placed cells on ASAP7 and
+33,000 on IHP, as estimates to be replaced after trial synthesis. The
+counts below are measured, and they replace those estimates. They are
+taken by ``make cell-count`` from the layout step databases of the sign-off
+build of run 019 (``runs/018_size.rst``). Areas are cell areas from the
+kits' LEF sizes, without taps, end caps and filler.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Step
+     - ASAP7 cells
+     - ASAP7 um2
+     - IHP cells
+     - IHP um2
+   * - Synthesized netlist
+     - 32,296
+     - 4,821
+     - 39,498
+     - 686,676
+   * - Scan flops swapped in
+     - +0
+     - +578
+     - +0
+     - +115,164
+   * - Design repair in global placement
+     - +986
+     - +114
+     - +3,702
+     - +26,681
+   * - Scan stitching
+     - -9
+     - -0.4
+     - -9
+     - -65
+   * - Port buffers and design repair
+     - +370
+     - +36
+     - +862
+     - +5,871
+   * - Clock trunk and tree
+     - +326
+     - +145
+     - +1,469
+     - +52,912
+   * - Setup and hold repair after the tree
+     - +1,522
+     - +106
+     - -139
+     - +880
+   * - Hold repair in the shift mode
+     - +25
+     - +3
+     - +19
+     - +138
+   * - Repair after global routing
+     - +350
+     - +35
+     - +462
+     - +6,087
+   * - Placed, routed
+     - 35,866
+     - 5,836
+     - 45,864
+     - 894,343
+   * - Hold buffers among them
+     - 1,984
+     - 
+     - 113
+     - 
+
+Both netlists hold 7,946 flops and 160 clock gates. Scan swaps 7,934
+flops for their scan twins in place, which adds area but no cell. The
+twelve flops of the synchronizers stay plain. Stitching removes the nine
+tie cells that held the ``scan_out`` ports low.
+
+The synthesized netlist sets most of the count, and each library takes a
+different number of cells for the same logic. ASAP7 has AND-OR cells of
+three levels and up to eight inputs (AO32, OA332, OA222 and others, 12,718
+cells of the netlist), full adders and majority cells (870). The tap sums,
+the magnitude and the comparisons of the median and the peak therefore
+take few cells. Its flop has only an inverting output, which costs most of
+its 7,107 inverters. IHP's AND-OR cells have two levels and at most five
+inputs (a21oi, a22oi, a221oi and o21ai, 14,306 cells), and it has no full
+adder or majority cell. Each adder bit is built from XOR and two-level
+gates, which gives 1,535 XOR and XNOR cells and 8,902 two-input gates.
+
+The layout adds 11% to the cell count on ASAP7 and 16% on IHP. Hold
+buffers make most of the ASAP7 growth. At 801 ps with 8 ps of hold
+uncertainty, a flop's output reaches the next flop's scan input after
+little delay, and 1,134 of the hold chains end at a scan input (SI). IHP's
+Liberty limits every net to a fanout of 8, clocks included, and every IHP
+flop has an asynchronous reset pin. Design repair therefore builds buffer
+trees on the tie that holds the 7,942 unused reset pins high, on
+``scan_en`` (8,094 loads) and on 183 further nets of more than eight loads
+(5,168 buffers in global placement, where the 868 buffers of synthesis are
+removed). The clock tree needs 1,469 buffers to reach 8,106 clock pins.
+
+``TAPS`` stays at 48 on both kits. The 48-tap window is the function that
+both products use, three beats of 16 taps that cover the window that the
+preamble's first path places, and the readback holds 48 medians. One value
+serves both kits, because they share the RTL. A trial synthesis with
+``TAPS`` at 32 gave 27,919 cells on ASAP7 and 32,504 on IHP (run 018),
+86% and 82% of the 48-tap netlists, because the 16 lanes, the control and
+the APB side do not shrink with the taps. At 32 taps ASAP7 would land
+further below its estimate and IHP would still be above its own after the
+layout, so no accepted value brings both kits to the estimates. At 48 taps
+both kits meet every limit on the frozen outline.
+
 Floorplan
 ---------
 
@@ -182,8 +295,8 @@ feedthrough registers at the east edge, level with the stream pins.
      - TopMetal2
 
 The outline is 1.2 times as tall as wide at 58% utilization. Scan, the
-clock tree and repair add 8 to 24% (ASAP7) and 15 to 20% (IHP) to the
-synthesized area, so the outline was fixed at RTL freeze from the routed
+clock tree and repair add 21% (ASAP7) and 30% (IHP) to the synthesized
+area (see Size), so the outline was fixed at RTL freeze from the routed
 cell area of the first full pass (run 008), and it does not change after.
 The core is snapped to whole site and row pitches (on ASAP7 to pairs of
 them, so that the M1 tracks and the row pattern repeat), and the die adds

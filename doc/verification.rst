@@ -306,8 +306,19 @@ seen to fail once on a bad input.
    * - ``make pair``
      - Compares port slack of two abutted instances from the Liberty views
        with flat timing of both netlists and their SPEF, at every corner.
+       The flat timing also applies each instance's crossing exceptions and
+       fails on negative setup or hold slack between registers, over the
+       pair and inside each instance.
      - A model slack file with one hold slack 20 ps lower: the bus group
-       at the slow corner disagreed by 21.5 ps and the check failed.
+       at the slow corner disagreed by 21.5 ps and the check failed. Flat
+       timing without the crossing exceptions: -557.2 ps of setup and
+       -169.6 ps of hold inside each ASAP7 instance at SS, and the check
+       failed.
+   * - ``make scan-enable``
+     - Reports the worst setup and hold paths from ``scan_en`` in the shift
+       mode at the slow and fast corners. Sign-off judges their slack.
+     - The functional constraints, which hold ``scan_en`` at 0: no path
+       started there, and the script failed.
 
 Readings of the specification
 -----------------------------
