@@ -111,6 +111,11 @@ same load, slew and table value (``report_dcalc``: "Inputs that switch
 together: delay 7.2895"). The flat hold inside the ASAP7 pair at FF
 (+4.9 ps) equals the flow's own block figure. No pending row was needed.
 
-Not checked again in this run: the IR drop of the other instances of an
-ASAP7 row (run 012), which ``make ir-row`` gives, and the extra DRC seeds
-of run 016.
+``make ir-row`` then ran on the same build, with the chip's straps
+shifted as they meet instances 1 to 3 of an ASAP7 row (run 012)::
+
+  ir row: instance 1, straps shifted 14.04 um, drop 1.44%: PASS  ir           2 of 2 items passed, 393 s
+  ir row: instance 2, straps shifted 6.48 um, drop 1.17%: PASS  ir           2 of 2 items passed, 357 s
+  ir row: instance 3, straps shifted 20.52 um, drop 1.34%: PASS  ir           2 of 2 items passed, 397 s
+
+Not run again on this layout: the four extra ASAP7 DRC seeds of run 016.
