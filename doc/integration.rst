@@ -275,9 +275,9 @@ and across the stream link, at every corner, and the check fails on a
 negative slack. Port slack of the pair counts from the clock at the pair's
 pins, not from the mean arrival at the registers, so it serves only the
 comparison and does not judge the budgets. The flat timing runs in the
-layout tool's timer, which adds delay where two inputs of a gate switch
-together. It reads setup inside the ASAP7 block about 18 ps lower than
-sign-off does (run 019).
+layout tool's timer, which in the pair added delay to gates whose inputs
+switch together, and read setup inside the ASAP7 block 17.9 ps below
+sign-off (run 019).
 
 Port budgets
 ------------

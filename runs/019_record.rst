@@ -101,15 +101,18 @@ slack between registers::
   fast   pair           3.2449     0.0665
 
 Setup inside the ASAP7 pair at SS (+9.3 ps) reads 17.9 ps below sign-off's
-block setup (+27.1 ps) on the same path
-(``g_lane[12].u_accum.sum_group[1]`` to ``g_lane[12].u_compress.abs_i[16]``,
-+73.6 ps in an OpenSTA session of the block with the flow's SPEF). The flat
-pair is timed in the layout tool's timer, whose delay calculation adds a
-term where inputs of a gate switch together: on the carry chain of that
-path each AO21 stage reads 43 ps there against 35 ps in OpenSTA, with the
-same load, slew and table value (``report_dcalc``: "Inputs that switch
-together: delay 7.2895"). The flat hold inside the ASAP7 pair at FF
-(+4.9 ps) equals the flow's own block figure. No pending row was needed.
+block setup (+27.1 ps). The worst pair path runs from
+``g_lane[12].u_accum.sum_group[1]`` to ``g_lane[12].u_compress.abs_i[16]``
+through a carry chain of nine AO21 stages. The flat pair is timed in the
+layout tool's timer, and there the eight stages after the first read about
+8 ps more each (36.9 to 44.0 ps) than in the block alone, timed in the same
+timer or in OpenSTA (28.8 to 36.5 ps), with the same load, input slew and
+table value. Only the flat pair's delay
+calculation added a term for inputs of a gate that switch together (7.3 ps
+on one stage, excerpt in ``tools/logs/pair_dcalc.txt``). Why the timer adds
+that term in the hierarchical pair and not in the flat block was not
+traced. The flat hold inside the ASAP7 pair at FF (+4.9 ps) equals the
+flow's own block figure. No pending row was needed.
 
 ``make ir-row`` then ran on the same build, with the chip's straps
 shifted as they meet instances 1 to 3 of an ASAP7 row (run 012)::
