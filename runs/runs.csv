@@ -37,3 +37,5 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-22,ihp,018_size,9d829e7,synth,-,-,-,-,-,-,32504,trial synthesis with TAPS 32 in a scratch clone; 6338 flops; not placed; 48 taps give 39498
 2026-12-22,asap7,019_record,9d829e7,signoff,0.0271,0,0.0045,0,0,5836.3,35866,make signoff from a clean clone (19 of 21 steps; the two sign-off steps refused --record with --release) then --record; SIGNOFF PASS; goals met; 40335 timed endpoints; pair flat between registers +9.3 ps setup and +4.9 ps hold
 2026-12-22,ihp,019_record,9d829e7,signoff,0.499,0,0.030,0,0,894343,45864,make signoff from a clean clone (19 of 21 steps; the two sign-off steps refused --record with --release) then --record; SIGNOFF PASS with the kit's extra DRC rules; goals met; pair flat between registers +0.494 ns setup and +0.067 ns hold
+2026-12-22,asap7,020_release,7e30b0d,signoff,0.0271,0,0.0045,0,0,5836.3,35866,make signoff RELEASE=1 from a clean clone; 21 of 21 steps in 29 min; SIGNOFF PASS with --release and the record compared; same DEF as 019
+2026-12-22,ihp,020_release,7e30b0d,signoff,0.499,0,0.030,0,0,894343,45864,make signoff RELEASE=1 from a clean clone; 21 of 21 steps in 29 min; SIGNOFF PASS with --release and the record compared; same DEF as 019
