@@ -39,4 +39,4 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-22,ihp,019_record,9d829e7,signoff,0.499,0,0.030,0,0,894343,45864,make signoff from a clean clone (19 of 21 steps; the two sign-off steps refused --record with --release) then --record; SIGNOFF PASS with the kit's extra DRC rules; goals met; pair flat between registers +0.494 ns setup and +0.067 ns hold
 2026-12-22,asap7,020_release,7e30b0d,signoff,0.0271,0,0.0045,0,0,5836.3,35866,make signoff RELEASE=1 from a clean clone; 21 of 21 steps in 29 min; SIGNOFF PASS with --release and the record compared; same DEF as 019
 2026-12-22,ihp,020_release,7e30b0d,signoff,0.499,0,0.030,0,0,894343,45864,make signoff RELEASE=1 from a clean clone; 21 of 21 steps in 29 min; SIGNOFF PASS with --release and the record compared; same DEF as 019
-2026-12-22,asap7,021_drc_seeds,7e30b0d,signoff,-,-,-,-,0,5836.3,35866,drc check alone with seeds 2 to 24 on the layout of run 020; 36 windows each; 0 violations in every run; 119 of 120 windows covered together
+2026-12-23,asap7,021_drc_seeds,7e30b0d,signoff,-,-,-,-,0,5836.3,35866,drc check alone with seeds 2 to 24 on the layout of run 020; 36 windows each; 0 violations in every run; 119 of 120 windows covered together
