@@ -21,7 +21,8 @@ after the other::
   SIGNOFF PASS sts_corr_asap7: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
   SIGNOFF PASS sts_corr_ihp: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
 
-All three goals were judged and met on both kits (``-v`` output)::
+All three goals were judged and met on both kits (the goals check's
+items in each kit's ``report.json``, with the die areas added)::
 
   pass bench_pulse_cycles: 3 (at most 3)
   pass bench_result_latency: 14 (at most 26)
