@@ -96,8 +96,9 @@ FINAL_SPEF_ihp ?= $(BUILD)/ihp/6_2_final.spef
 FINAL_NETLIST_asap7 ?= $(BUILD)/asap7/6_2_final.v
 FINAL_NETLIST_ihp ?= $(BUILD)/ihp/6_2_final.v
 
-.PHONY: views pair
+.PHONY: views views-commit pair
 views: $(addprefix views-,$(KITS))
+views-commit: $(addprefix views-commit-,$(KITS))
 pair: $(addprefix pair-,$(KITS))
 
 # One layout session of script $(1) for kit $(2), logged to $(3), with the settings $(4)
@@ -119,6 +120,12 @@ $(VIEWS_DIR)/$(1)/sts_corr_%.lib: $(FINAL_DB_$(1)) scripts/views.tcl pair/corner
 
 views-$(1): $(VIEWS_DIR)/$(1)/sts_corr.lef $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib)
 .PHONY: views-$(1)
+
+# Copy the views just built over the committed ones, which sign-off compares with the next build
+views-commit-$(1): views-$(1)
+	@mkdir -p views/$(1)
+	cp $(VIEWS_DIR)/$(1)/sts_corr.lef $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib) views/$(1)/
+.PHONY: views-commit-$(1)
 
 $(PAIR_DIR)/$(1)/slack_flat_%.txt: $(FINAL_DB_$(1)) scripts/pair_compare.tcl pair/sts_corr_pair.v pair/sts_corr_pair_$(1).sdc \
     pair/sts_corr_pair_$(1)_inside.sdc pair/corners.tcl

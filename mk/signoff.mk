@@ -45,9 +45,9 @@ signoff:
 	echo "$$passed of $(words $(SIGNOFF_STEPS)) steps passed"; \
 	if [ $$passed -eq $(words $(SIGNOFF_STEPS)) ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi
 
-# Both kits from the checkout to GDS, side by side
+# Both kits from the checkout to GDS and the block views, side by side
 signoff-build:
-	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_LAYOUT_THREADS) gds)
+	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_LAYOUT_THREADS) gds views)
 
 # Supply feed points where the chip's straps cross the block's top straps
 # The file is generated from the routed grid and committed; a change to it shows in the checkout.

@@ -6,6 +6,15 @@ synth = "build/asap7/1_synth.v"
 def = "build/asap7/6_2_final.def"
 gds = "build/asap7/final.gds"
 
+# Hand-off models, committed under views/ and rebuilt by make views from the routed layout
+[[rebuilt]]
+committed = "views/asap7/*.lef"
+built = "build/checks/views/asap7/*.lef"
+
+[[rebuilt]]
+committed = "views/asap7/*.lib"
+built = "build/checks/views/asap7/*.lib"
+
 # Modes
 [[mode]]
 name = "func"

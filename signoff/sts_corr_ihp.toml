@@ -6,6 +6,15 @@ synth = "build/ihp/1_synth.v"
 def = "build/ihp/6_2_final.def"
 gds = "build/ihp/final.gds"
 
+# Hand-off models, committed under views/ and rebuilt by make views from the routed layout
+[[rebuilt]]
+committed = "views/ihp/*.lef"
+built = "build/checks/views/ihp/*.lef"
+
+[[rebuilt]]
+committed = "views/ihp/*.lib"
+built = "build/checks/views/ihp/*.lib"
+
 # Modes
 [[mode]]
 name = "func"
