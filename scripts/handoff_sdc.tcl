@@ -169,27 +169,39 @@ if {[catch {
     "# regenerate. Every object is named and every delay and bound is a number, so the file reads in a timing session" \
     "# that has loaded only the hand-off netlist, SPEF and the kit's Liberty. The comments are those of the constraints."
 
-  # Commands in order, each paragraph's comments ahead of its first command
-  set emitted_comments {}
-  set last_paragraph -1
-  set reference_pins {}
-  foreach call $::handoff::calls {
-    lassign $call line command arguments
-    set paragraph [dict get $paragraph_of $line]
-    if {$paragraph != $last_paragraph} {
-      lappend output ""
-      set last_paragraph $paragraph
-    }
-    for {set number 1} {$number < $line} {incr number} {
+  # Comment lines of a paragraph that are still to be written, up to a line
+  proc comments_before {paragraph limit} {
+    upvar 1 paragraph_of paragraph_of source_lines source_lines emitted_comments emitted_comments
+    set found {}
+    for {set number 1} {$number < $limit} {incr number} {
       if {[dict exists $paragraph_of $number] && [dict get $paragraph_of $number] == $paragraph
           && $number ni $emitted_comments} {
         set text [string trim [lindex $source_lines [expr {$number - 1}]]]
         if {[string match "#*" $text]} {
-          lappend output $text
+          lappend found $text
           lappend emitted_comments $number
         }
       }
     }
+    return $found
+  }
+
+  # Commands in order, each paragraph's comments where they stand among its commands
+  set emitted_comments {}
+  set last_paragraph -1
+  set reference_pins {}
+  set end_line [expr {[llength $source_lines] + 1}]
+  foreach call $::handoff::calls {
+    lassign $call line command arguments
+    set paragraph [dict get $paragraph_of $line]
+    if {$paragraph != $last_paragraph} {
+      if {$last_paragraph >= 0} {
+        lappend output {*}[comments_before $last_paragraph $end_line]
+      }
+      lappend output ""
+      set last_paragraph $paragraph
+    }
+    lappend output {*}[comments_before $paragraph $line]
     set at [lsearch -exact $arguments -reference_pin]
     if {$at >= 0 && [get_full_name [lindex $arguments [expr {$at + 1}]]] ni $reference_pins} {
       set pin [get_full_name [lindex $arguments [expr {$at + 1}]]]
@@ -210,6 +222,7 @@ if {[catch {
     }
     lappend output [join $words " "]
   }
+  lappend output {*}[comments_before $last_paragraph $end_line]
 
   set file [open $out_file w]
   puts $file [join $output "\n"]
