@@ -8,12 +8,17 @@ SG13G2. Instances are placed side by side, west to east, and the pulse
 polarity and block strobe pass from each instance to the next through the
 abutted edge. Everything that you see at the ports is specified in the
 Interface specification. These notes cover what you need to place, power,
-clock and time the block on a chip.
+clock, time, reset and test the block on a chip, and what it leaves to the
+chip. Figures are from the release run of
+release 1.0 (run 022: ``make signoff RELEASE=1``, ``make handoff`` and
+``make ir-row`` in a clean checkout), unless a row names another run.
 
 Placing a row of instances
 --------------------------
 
-Instances abut west to east with the same orientation (N). The outline
+Instances abut west to east with the same orientation (N). A flipped or
+rotated instance would put its stream pins on the wrong edge, so every
+instance of a row stands as N. The outline
 is frozen at 93.960 um wide and 112.320 um tall on ASAP7, and 1,153.92 um
 wide and 1,383.48 um tall on IHP, and the instance pitch of a row equals
 that width. The east edge of each instance touches the west edge of the
@@ -62,7 +67,11 @@ Pins
      - Metal3
 
 The stream pins are centred on the fifth and seventh rows of the core,
-counted from the bottom, at the same heights on both edges:
+counted from the bottom, at the same heights on both edges. Heights count
+from the die's south edge to the pin's centre, as the LEF gives them. Each
+pin is a rectangle on the die's edge, 0.084 um deep and 0.024 um tall on
+M4 (ASAP7), and 0.72 um deep and 0.20 um tall on Metal3 (IHP), so the
+pins of neighbours overlap exactly when the dies abut:
 
 .. list-table::
    :header-rows: 1
@@ -91,10 +100,12 @@ spine is expected to run under the row at the west end of each instance,
 and most flops lie east and north of the pin. ``pclk`` enters at the
 western end of the north edge and is asynchronous to ``clk``.
 
-The insertion delay from each clock pin to the registers of the current
-layout is given below, as late arrivals with the 5% derate, from
-``make clocks`` (``build/<kit>/reports/6_2_final.clocks``). The
-specification's limit is 350 ps on ASAP7 and 2.7 ns on IHP.
+The insertion delay from each clock pin to the registers of the layout is
+given below, as late arrivals with the 5% derate, from ``make clocks``
+(``build/<kit>/reports/6_2_final.clocks``). The specification's limit is
+350 ps on ASAP7 and 2.7 ns on IHP. The last column is the spread of the
+arrivals at the stream registers of the west and east edges (``u_input``
+and ``u_stream``), which the plan holds to 30 ps and 0.25 ns.
 
 .. list-table::
    :header-rows: 1
@@ -103,34 +114,88 @@ specification's limit is 350 ps on ASAP7 and 2.7 ns on IHP.
      - ``clk``, mean and largest
      - ``clk`` skew
      - ``pclk``, mean
+     - West to east spread
    * - ASAP7 SS
      - 267 ps, 276 ps
      - 24 ps
      - 66 ps
+     - 4.9 ps
    * - ASAP7 TT
      - 199 ps, 207 ps
      - 20 ps
      - 48 ps
+     - 4.6 ps
    * - ASAP7 FF
      - 162 ps, 171 ps
      - 18 ps
      - 38 ps
+     - 4.4 ps
    * - IHP slow
      - 1.83 ns, 1.91 ns
      - 0.16 ns
      - 0.43 ns
+     - 0.020 ns
    * - IHP typical
      - 1.17 ns, 1.22 ns
      - 0.11 ns
      - 0.28 ns
+     - 0.015 ns
    * - IHP fast
      - 0.80 ns, 0.83 ns
      - 0.07 ns
      - 0.19 ns
+     - 0.013 ns
 
-The Liberty views carry the insertion delay in their arcs, so a chip timed
-with them accounts for it. Balance your clock to the ``clk`` pins of a row,
-not to the block's registers.
+The Liberty views carry the insertion delay as the ``min_clock_tree_path``
+and ``max_clock_tree_path`` arcs of each clock pin, the earliest and the
+latest register, without the derates, so a chip timed with them accounts
+for it. ``make view-clock`` reads them, rising edge, at an ideal edge and
+at a slew of 20 ps (ASAP7) or 0.2 ns (IHP) at the pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``clk``, ideal edge
+     - ``clk``, with slew
+     - ``pclk``, ideal edge
+     - ``pclk``, with slew
+   * - ASAP7 ``ss``
+     - 215 to 254 ps
+     - 221 to 260 ps
+     - 43 to 46 ps
+     - 49 to 52 ps
+   * - ASAP7 ``tt``
+     - 162 to 192 ps
+     - 167 to 197 ps
+     - 33 to 36 ps
+     - 38 to 41 ps
+   * - ASAP7 ``ff``
+     - 133 to 158 ps
+     - 137 to 162 ps
+     - 28 to 30 ps
+     - 32 to 34 ps
+   * - IHP ``slow``
+     - 1.61 to 1.76 ns
+     - 1.71 to 1.86 ns
+     - 0.32 to 0.32 ns
+     - 0.42 to 0.42 ns
+   * - IHP ``typ``
+     - 1.03 to 1.13 ns
+     - 1.11 to 1.21 ns
+     - 0.21 to 0.21 ns
+     - 0.29 to 0.29 ns
+   * - IHP ``fast``
+     - 0.71 to 0.77 ns
+     - 0.77 to 0.84 ns
+     - 0.14 to 0.15 ns
+     - 0.21 to 0.21 ns
+
+Balance your clock to the ``clk`` pins of a row, not to the block's
+registers. The stream link between two abutted instances is timed inside
+the blocks against the mean arrival, so the skew of your clock between
+the ``clk`` pins of neighbours adds to the spread above and must stay
+within what the link's slack leaves (see Two instances below).
 
 Power grid
 ----------
@@ -188,9 +253,9 @@ VSS alternating, each net at twice the block's own strap pitch.
    * - Feed points, VDD and VSS
      - 55 and 44
      - 135 and 135
-   * - Block's drop, run 009
-     - 1.35%
-     - 0.14%
+   * - Block's drop, worst rail
+     - 1.36%
+     - 0.13%
 
 Use that pitch or a finer one. On IHP your straps run along the row, so
 every instance sees them at the same offset. On ASAP7 the instance pitch
@@ -211,73 +276,120 @@ three instances of a row of four with the straps shifted accordingly.
      - 14.04 um
      - 6.48 um
      - 20.52 um
-   * - Block's drop, run 012
-     - 1.35%
+   * - Block's drop, worst rail
+     - 1.36%
      - 1.44%
      - 1.17%
-     - 1.33%
+     - 1.34%
 
-The block's layout holds filler cells in every free site but no metal
-fill. Sign-off checked it without the kit's density rules, so run your
-chip's metal fill over the block and check density at the chip.
+The block draws 15.4 mW on ASAP7 at 0.7 V and 67.1 mW on IHP at 1.2 V in
+the specification's workload at the typical corner, about 22 mA and 56 mA
+on average (sign-off's power figure). Its peak current comes at the clock
+edges and is not bounded here: see Left to the chip.
 
 Hand-off views
 --------------
 
+``make handoff`` puts the views of each kit into ``build/handoff/<kit>/``
+with a list of their SHA-256 sums (``SHA256SUMS``); run 022 records the
+sums of release 1.0.
+
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 26 34 40
 
    * - View
-     - File
-     - Built by
-   * - GDS
-     - ``build/<kit>/final.gds``
+     - File in the hand-off folder
+     - Source
+   * - GDS, the kit's cells as instances
+     - ``sts_corr.gds``
      - ``make gds``
    * - LEF abstract
-     - ``build/checks/views/<kit>/sts_corr.lef``
-     - ``make views``
+     - ``sts_corr.lef``
+     - ``make views``; committed as ``views/<kit>/sts_corr.lef``
    * - Liberty, per corner
-     - ``build/checks/views/<kit>/sts_corr_<corner>.lib``, corners ``ss``,
-       ``tt`` and ``ff`` (ASAP7) or ``slow``, ``typ`` and ``fast`` (IHP)
-     - ``make views``
+     - ``sts_corr_<corner>.lib``, corners ``ss``, ``tt`` and ``ff``
+       (ASAP7) or ``slow``, ``typ`` and ``fast`` (IHP)
+     - ``make views``; committed under ``views/<kit>/``
    * - Netlist
-     - ``build/<kit>/6_2_final.v``
-     - ``make finish``
+     - ``sts_corr.v``
+     - the last layout step
    * - SPEF
-     - ``build/<kit>/6_2_final.spef``
-     - ``make finish``
-   * - SDC
-     - ``constraints/sts_corr_<kit>_func.sdc`` and
-       ``constraints/sts_corr_<kit>_shift.sdc``
-     - in the repository
+     - ``sts_corr.spef``
+     - the last layout step
+   * - Constraints, functional and shift mode
+     - ``sts_corr_func.sdc``, ``sts_corr_shift.sdc``
+     - ``make handoff``, from ``constraints/``
 
-``make handoff`` builds all of them and copies them, with a list of their
-SHA-256 sums, to ``build/handoff/<kit>/``.
+The LEF and the Liberty files are committed, each marked on its first line
+as generated by ``make views``, and sign-off's ``rebuilt`` check compares
+them with the ones that each sign-off build writes, so the committed
+models are those of the signed-off layout. ``make views-commit`` refreshes
+them after a layout change. GDS, netlist and SPEF are build products and
+are not committed.
 
 The netlist and SPEF are written by the last step of the layout flow, the
-SPEF by one extraction that serves all corners. Each Liberty view is
-written in a session with its corner alone, from the functional-mode
-constraints without their driving cells, so no arc holds the driver of the
-clock port or another corner's delays. The views' setup and hold checks
-include the 5% on-chip variation derates of the constraints, but their
-delays do not. Apply the same derates to the block's cells at the chip
-(0.95 early and 1.05 late) to time them as the block was timed.
+SPEF by one extraction that serves all corners. The netlist also holds
+the filler and tap cells, which have no Liberty, so a timing tool links
+them as empty cells. Each Liberty view is written in a session with its
+corner alone, from the functional-mode constraints without their driving
+cells, so no arc holds the driver of the clock port or another corner's
+delays. The views' setup and hold checks include the 5% on-chip
+variation derates of the constraints, but their delays do not. Apply the
+same derates to the block's cells at the chip (0.95 early and 1.05 late)
+to time them as the block was timed.
 
-``make pair`` checks the views. It assembles two abutted instances
-(``pair/sts_corr_pair.v``), times them flat from both netlists with their
-SPEF and again with the Liberty views, and compares the worst setup and
-hold slack at every port of the pair and on the stream link between the
-instances, at every corner. The two must agree within 10 ps on ASAP7 and
-80 ps on IHP. The flat timing also applies each instance's crossing
-exceptions and times every path between registers, inside both instances
-and across the stream link, at every corner, and the check fails on a
-negative slack. Port slack of the pair counts from the clock at the pair's
-pins, not from the mean arrival at the registers, so it serves only the
-comparison and does not judge the budgets. The flat timing runs in the
-layout tool's timer, which in the pair added delay to gates whose inputs
-switch together, and read setup inside the ASAP7 block 17.9 ps below
-sign-off (run 019).
+The constraints in the hand-off folder stand alone. ``make handoff``
+applies the project's constraints of each mode to the routed layout,
+after the clock tree and with its parasitics, at all three corners, and
+writes them again with every object named and every port delay and bound
+given as a number, under the comments of the project's constraints, so
+each exception keeps its reason. The port delays count from the clock's
+arrival at one register clock pin (``-reference_pin``), the register
+nearest the mean arrival of its clock's registers at every corner, and
+the file states that mean at each corner. It then reads each file in a
+fresh OpenSTA session that loads the kit's Liberty and, from the hand-off
+folder, only the netlist and the SPEF. The check fails on any warning
+while the file is read (an object that matches nothing), on any
+unconstrained endpoint, unclocked register, loop or clock conflict that
+``check_setup`` finds, and on any difference between the constraints
+that the fresh session holds and those that the layout session held.
+In run 022 all four files read with no warning and no fault, and their
+constraints equalled the layout session's line for line. The fresh
+session's worst slack was:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Slow, setup and hold
+     - Typical
+     - Fast
+   * - ASAP7 functional
+     - +23.7 ps, +24.2 ps
+     - +196.7 ps, +11.0 ps
+     - +235.3 ps, +4.4 ps
+   * - ASAP7 shift
+     - +98.9 ps, +24.2 ps
+     - +344.1 ps, +11.0 ps
+     - +477.1 ps, +4.4 ps
+   * - IHP functional
+     - +0.495 ns, +0.181 ns
+     - +1.503 ns, +0.098 ns
+     - +1.763 ns, +0.041 ns
+   * - IHP shift
+     - +1.086 ns, +0.181 ns
+     - +2.688 ns, +0.098 ns
+     - +3.641 ns, +0.041 ns
+
+Sign-off times each corner in a session of its own, picks its reference
+register at that corner alone, and extracts its own parasitics, so its
+figures differ slightly: setup +27.1 ps and hold +4.5 ps on ASAP7, setup
++0.499 ns and hold +0.030 ns on IHP. ``make handoff-faults`` shows the
+check refusing three faulty copies of IHP's functional-mode file: one
+with an exception on an instance that does not exist, one without the
+output delays of the result ports, and one with an input budget raised
+by 0.01 ns.
 
 Port budgets
 ------------
@@ -285,10 +397,12 @@ Port budgets
 The block is closed against the budgets below, which your logic at the
 other end of each port must respect. Delays count from the mean clock
 arrival at the block's own registers, so they already allow for the clock
-insertion delay inside the block. Minimum input and output delays are 0,
-so every input path is fixed for hold inside the block. The Liberty views
-carry ``rst_n`` and ``preset_n`` as setup checks against their clocks,
-because a view holds no path exception.
+insertion delay inside the block. In the hand-off constraints they count
+from the arrival at one register near that mean, which the files name.
+Minimum input and output delays are 0, so every input path is fixed for
+hold inside the block. The Liberty views carry ``rst_n`` and ``preset_n``
+as setup checks against their clocks, because a view holds no path
+exception.
 
 .. list-table::
    :header-rows: 1
@@ -343,6 +457,60 @@ one instance and the west input path of the next each take no more than
 the 320 ps (2.14 ns) that the other assumes, so an abutted row closes
 without your logic between them.
 
+Two instances
+-------------
+
+``make pair`` assembles two abutted instances (``pair/sts_corr_pair.v``),
+times them flat from both netlists with their SPEF and again with the
+Liberty views, and compares the worst setup and hold slack at every port
+of the pair and on the stream link between the instances. The two must
+agree within 10 ps on ASAP7 and 80 ps on IHP. The flat timing also applies
+each instance's crossing exceptions and times every path between
+registers, inside both instances and across the stream link, and the
+check fails on a negative slack. Port slack of the pair counts from the
+clock at the pair's pins, not from the mean arrival at the registers, so
+it serves only the comparison and does not judge the budgets. Run 022
+gave at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Between registers, setup and hold
+     - Stream link, setup and hold
+     - Largest difference, views against flat
+   * - ASAP7 SS
+     - +9.3 ps, +24.2 ps
+     - +431.2 ps, +175.6 ps
+     - 3.2 ps
+   * - ASAP7 TT
+     - +239.0 ps, +12.2 ps
+     - +543.2 ps, +113.9 ps
+     - 3.2 ps
+   * - ASAP7 FF
+     - +359.8 ps, +4.9 ps
+     - +607.5 ps, +76.7 ps
+     - 3.2 ps
+   * - IHP slow
+     - +0.494 ns, +0.226 ns
+     - +3.339 ns, +1.141 ns
+     - 0.006 ns
+   * - IHP typical
+     - +2.234 ns, +0.125 ns
+     - +4.028 ns, +0.670 ns
+     - 0.006 ns
+   * - IHP fast
+     - +3.245 ns, +0.067 ns
+     - +4.435 ns, +0.405 ns
+     - 0.005 ns
+
+The stream link's slack is what your clock may spend as skew between the
+``clk`` pins of two neighbours: at least 76.7 ps of hold and 431 ps of
+setup on ASAP7, 0.405 ns and 3.34 ns on IHP. The flat timing runs in the
+layout tool's timer, which in the pair added delay to gates whose inputs
+switch together, and read setup inside the ASAP7 block 17.9 ps below
+sign-off (run 019, on the same layout).
+
 Scan
 ----
 
@@ -367,16 +535,19 @@ Scan
      - 0
      - as in shift
 
-In shift mode ``scan_mode`` bypasses the reset synchronizers, and
-``scan_en`` opens every clock gate. Hold ``rst_n`` and ``preset_n`` high
-while the chains shift. Switch ``scan_en`` between shift and capture
-cycles at the shift clock, within its budget of 30% of the shift period.
-The shift-mode constraints leave ``scan_en`` free, so its tree to every
-scan flop and clock gate and the capture cycle are both timed at the
-shift period. ``make scan-enable`` reports the worst paths from
-``scan_en``. The chains are stitched by location after the first
-global placement. Chains 0 to 7 hold the ``clk`` flops and chain 8 the
-``pclk`` flops. The twelve flops of the synchronizers are on no chain.
+In shift mode ``scan_mode`` bypasses the reset
+synchronizers, and ``scan_en`` opens every clock gate. Hold ``rst_n`` and
+``preset_n`` high while the chains shift. Switch ``scan_en`` between shift
+and capture cycles at the shift clock, within its budget of 30% of the
+shift period. The shift-mode constraints leave ``scan_en`` free, so its
+tree to every scan flop and clock gate and the capture cycle are both timed
+at the shift period. ``make scan-enable`` reports the worst paths from
+``scan_en``, which reaches 8,094 scan flops and clock gates: in run 022 its
+worst hold slack was +36.5 ps at the slow corner and +7.5 ps at the fast
+one on ASAP7, and +0.287 ns and +0.065 ns on IHP. The chains are stitched
+by location after the first global placement. Chains 0 to 7 hold the
+``clk`` flops and chain 8 the ``pclk`` flops. The twelve flops of the
+synchronizers are on no chain.
 
 .. list-table::
    :header-rows: 1
@@ -414,3 +585,66 @@ In functional mode each ``scan_out`` shows the last flop of its chain.
 Every chain ends on a flop that its reset sets, so ``scan_out`` is known
 after reset like the other outputs, but it carries no function outside
 shift mode.
+
+Reset and APB sequencing
+------------------------
+
+``rst_n`` resets the core and ``preset_n`` the APB bridge. Both may fall
+at any time, with or without the clocks, and act at once. Each rises
+through a two-flop reset synchronizer on its own clock, so the clock must
+run for the release to take effect. The Interface specification's Resets
+section gives the behaviour cycle by cycle; for a chip it comes to this:
+
+- At power-up, hold both resets low while the supplies settle, then start
+  ``clk`` and ``pclk`` and release the resets. The specification describes
+  each reset on its own and sets no order between the two.
+- After ``rst_n`` rises, start pulses no earlier than ``clk`` cycle 3
+  (beat 0 in cycle 3 or later), and start APB transfers no earlier than
+  the 8th rising edge of ``pclk``. An earlier transfer is either served or
+  ends with ``apb_slverr``. While ``rst_n`` is low, every transfer ends
+  with ``apb_slverr`` and has no effect.
+- After ``preset_n`` rises, a transfer whose access phase is in ``pclk``
+  cycle 2 or later is served. A core that keeps running meanwhile keeps
+  its registers.
+- A core reset does not cut the stream: ``east_pol`` and ``east_blk`` have
+  no reset, so the instances east of a reset one keep their stream.
+- Each reset reaches only its synchronizers (``rst_n`` also clears the
+  core-up flag's synchronizer on the APB side), and the block bounds that
+  path to one core period (801 ps, 5.341 ns). Route both resets from your
+  reset controller as asynchronous signals; they need no clock relation
+  at the block's pins.
+
+The bridge is an APB3 slave in the ``pclk`` domain and serves one transfer
+at a time. ``pclk`` is asynchronous to ``clk``, and each transfer crosses
+to the core by a four-phase handshake, so it has wait states: about 4 to
+6 ``pclk`` cycles with ``clk`` faster than ``pclk``, as the Interface
+specification's APB transfers section says. In the functional mode hold
+``scan_mode`` and ``scan_en`` at 0.
+
+Left to the chip
+----------------
+
+- **Layers above the block.** Signals use M1 to M6 on ASAP7 and Metal1 to
+  Metal4 on IHP, and the supply straps reach M6 and TopMetal1. M7 to M9
+  (ASAP7) and TopMetal2 (IHP) are the chip's, for its grid and its routes
+  over the block. The LEF blocks every layer that the block uses over its
+  whole area.
+- **Supply grid and IR drop.** Your straps on M7 or TopMetal2 cross the
+  block's top straps at the pitch and offsets of Power grid, and your grid
+  keeps its own drop to 1.5% (ASAP7) or 1.0% (IHP) at the block's supply
+  pins.
+- **Metal fill and density.** The block holds filler cells in every free
+  site but no metal fill, and sign-off checked it without the kit's
+  density rules. Run your chip's fill over the block and check density at
+  the chip.
+- **Decoupling.** The block holds no decoupling cells: its fillers are
+  plain fillers (on IHP the kit's decap cells break rule M1.b of its
+  deck). Add decoupling capacitance in your grid or in rows near the
+  block for its switching current, about 22 mA on average on ASAP7 and
+  56 mA on IHP (Power grid), with its peaks at the clock edges.
+- **Antennas.** IHP's LEF carries the antenna areas of the block's pins,
+  so your router can repair the nets that reach the block. ASAP7's LEF
+  carries none, and sign-off's antenna check does not apply to ASAP7.
+- **Clock and reset distribution.** Your clock tree ends at the ``clk``
+  and ``pclk`` pins of each instance (Clocks), and your resets reach
+  ``rst_n`` and ``preset_n`` as asynchronous signals.

@@ -319,6 +319,23 @@ seen to fail once on a bad input.
        mode at the slow and fast corners. Sign-off judges their slack.
      - The functional constraints, which hold ``scan_en`` at 0: no path
        started there, and the script failed.
+   * - ``make handoff``
+     - Writes each mode's stand-alone constraints on the routed layout and
+       reads each file in a fresh OpenSTA session with only the hand-off
+       netlist, SPEF and the kit's Liberty. Fails on a warning while
+       reading, on any fault that ``check_setup`` lists (unconstrained
+       endpoints, unclocked registers, loops, clock conflicts), and on any
+       difference from the constraints that the layout session held.
+     - ``make handoff-faults``: an exception on an instance that does not
+       exist, the result ports' output delays left out, and an input
+       budget raised by 0.01 ns. Each copy failed, for its own reason
+       (run 022).
+   * - ``make view-clock``
+     - Reads the clock insertion delay of each Liberty view, and fails
+       where a view lacks a clock pin's tree path tables.
+     - A copy of the ASAP7 ``ss`` view with ``max_clock_tree_path``
+       misspelt: the script failed on the missing table. ``/dev/null`` as a
+       view: it failed on the missing time unit.
 
 Readings of the specification
 -----------------------------
