@@ -61,6 +61,8 @@ if empty:
 # Write the top cell and the cells below it
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+# Leave the write time out of the library and cell headers, so that the same layout always gives the same bytes
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(os.environ["GDS_FILE"], save)
 print(f"stream: wrote {os.environ['GDS_FILE']}, {len(list(top.each_child_cell()))} cell masters")
