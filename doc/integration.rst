@@ -116,35 +116,35 @@ and ``u_stream``), which the plan holds to 30 ps and 0.25 ns.
      - ``pclk``, mean
      - West to east spread
    * - ASAP7 SS
-     - 267 ps, 276 ps
-     - 24 ps
+     - 268 ps, 278 ps
+     - 26 ps
      - 66 ps
-     - 4.9 ps
+     - 5.0 ps
    * - ASAP7 TT
-     - 199 ps, 207 ps
-     - 20 ps
+     - 199 ps, 209 ps
+     - 21 ps
      - 48 ps
-     - 4.6 ps
+     - 4.7 ps
    * - ASAP7 FF
      - 162 ps, 171 ps
      - 18 ps
      - 38 ps
      - 4.4 ps
    * - IHP slow
-     - 1.83 ns, 1.91 ns
+     - 1.83 ns, 1.90 ns
      - 0.16 ns
      - 0.43 ns
-     - 0.020 ns
+     - 0.024 ns
    * - IHP typical
      - 1.17 ns, 1.22 ns
      - 0.11 ns
-     - 0.28 ns
-     - 0.015 ns
+     - 0.27 ns
+     - 0.017 ns
    * - IHP fast
      - 0.80 ns, 0.83 ns
      - 0.07 ns
      - 0.19 ns
-     - 0.013 ns
+     - 0.014 ns
 
 The Liberty views carry the insertion delay as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin, the earliest and the
