@@ -509,7 +509,9 @@ The stream link's slack is what your clock may spend as skew between the
 setup on ASAP7, 0.405 ns and 3.34 ns on IHP. The flat timing runs in the
 layout tool's timer, which in the pair added delay to gates whose inputs
 switch together, and read setup inside the ASAP7 block 17.9 ps below
-sign-off (run 019, on the same layout).
+sign-off (run 019, on the same layout). The same script in OpenSTA reads
++23.7 ps at SS inside the pair, the single block's own figure with the
+flow's parasitics (run 023), so the pair itself costs no setup.
 
 Scan
 ----

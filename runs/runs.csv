@@ -42,3 +42,5 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7,021_drc_seeds,7e30b0d,signoff,-,-,-,-,0,5836.3,35866,drc check alone with seeds 2 to 24 on the layout of run 020; 36 windows each; 0 violations in every run; 119 of 120 windows covered together
 2026-12-23,asap7,022_release,bc9d324,signoff,0.0271,0,0.0045,0,0,5836.3,35866,release 1.0; make signoff RELEASE=1 21 of 21 steps in 28 min; SIGNOFF PASS with --release; views checked as rebuilt; hand-off constraints read alone in both modes; same DEF as 019
 2026-12-23,ihp,022_release,bc9d324,signoff,0.499,0,0.030,0,0,894343,45864,release 1.0; make signoff RELEASE=1 21 of 21 steps in 28 min; SIGNOFF PASS with --release; views checked as rebuilt; hand-off constraints read alone in both modes; same DEF as 019
+2026-12-23,asap7,023_pair_opensta,bb2c694,pair,0.0237,-,0.0050,-,-,5836.3,35866,flat pair timed in OpenSTA with the pair script unchanged; setup between registers +23.7 ps at SS against +9.3 ps in the layout tool's timer; equals the single block's +23.7 ps from the hand-off read
+2026-12-23,ihp,023_pair_opensta,bb2c694,pair,0.495,-,0.067,-,-,894343,45864,flat pair timed in OpenSTA with the pair script unchanged; agrees with the layout tool's timer within 1 ps
