@@ -53,9 +53,9 @@ files equal those of runs 019 and 020 byte for byte. Every step passed::
   signoff: signed off
 
 Each kit's sign-off, under the release bars, with the record compared
-and the committed views checked as rebuilt::
+and the committed views checked as rebuilt (the line of the lock check,
+not applicable here, is left out)::
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   N/A   frozen       the configuration freezes nothing
   PASS  rebuilt      4 of 4 items passed, 1 s
   N/A   antenna      the kit has no antenna rules
@@ -92,7 +92,6 @@ and the committed views checked as rebuilt::
   SIGNOFF PASS sts_corr_asap7: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
 
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  rebuilt      4 of 4 items passed, 1 s
   PASS  design       14 of 14 items passed, 1 s
   PASS  size         2 of 2 items passed, 8 s
