@@ -13,8 +13,8 @@ LAYOUT_NETLIST_ihp ?= $(firstword $(wildcard $(BUILD)/ihp/6_2_final.v) $(BUILD)/
 CHAIN_FILE_asap7 ?= $(BUILD)/asap7/scan_chains.txt
 CHAIN_FILE_ihp ?= $(BUILD)/ihp/scan_chains.txt
 
-.PHONY: checks scan-shift reset-xcheck reset-xcheck-layout bench-sim
-checks: scan-shift reset-xcheck bench-sim
+.PHONY: checks scan-shift reset-xcheck reset-xcheck-layout bench-sim enable-faults
+checks: scan-shift reset-xcheck bench-sim enable-faults
 
 # Cell models
 # The ASAP7 models exist for RVT alone, so each threshold gets a run-time copy under its own cell names.
@@ -83,6 +83,17 @@ bench-sim-$(1): $(CHECKS)/cells/$(1).f
 .PHONY: bench-sim-$(1)
 endef
 $(foreach kit,$(KITS),$(eval $(call bench_sim_rules,$(kit))))
+
+# Each clock gate's enable held at 0 against the testbench, in the four-state simulator
+enable-faults: $(addprefix enable-faults-,$(KITS))
+define enable_faults_rules
+enable-faults-$(1): $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@SIMULATOR="$$(SIMULATOR)" python3 scripts/enable_faults.py $(CHECKS)/cells/$(1).f \
+	  $(CHECKS)/enable_faults/$(1) designs/sts_corr_$(1).json $$(if $$(ENABLE_RUNS),--runs $$(ENABLE_RUNS))
+.PHONY: enable-faults-$(1)
+endef
+$(foreach kit,$(KITS),$(eval $(call enable_faults_rules,$(kit))))
 
 # Block views and the two-instance timing, from each kit's routed database
 VIEWS_DIR := $(CHECKS)/views

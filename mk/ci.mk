@@ -7,7 +7,7 @@ CI_THREADS ?= 6
 CI_JOBS ?= 6
 
 # Every step of both kits, none of them a file
-CI_STEPS := $(foreach kit,$(CI_KITS),ci-function-$(kit) ci-bench-sim-$(kit) ci-place-$(kit) ci-equiv-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
+CI_STEPS := $(foreach kit,$(CI_KITS),ci-function-$(kit) ci-bench-sim-$(kit) ci-enable-faults-$(kit) ci-place-$(kit) ci-equiv-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
 .SECONDARY: $(CI_STEPS)
 
 # Run one step into its log and record PASS or FAIL, so that make goes on with the others
@@ -43,6 +43,10 @@ ci-function-%:
 # Testbench runs in the four-state simulator
 ci-bench-sim-%:
 	$(call ci_step,$(MAKE) --no-print-directory bench-sim-$*)
+
+# Clock gate enables held at 0 against the testbench
+ci-enable-faults-%:
+	$(call ci_step,$(MAKE) --no-print-directory enable-faults-$*)
 
 # Flow through placement, scan stitched
 ci-place-%:

@@ -31,7 +31,7 @@ SIGNOFF_STEPS := signoff-build \
   $(foreach kit,$(KITS),signoff-sources-$(kit)) \
   $(foreach kit,$(KITS),signoff-run-$(kit)) \
   $(foreach kit,$(KITS),signoff-floorplan-$(kit) signoff-clocks-$(kit) signoff-scan-$(kit) signoff-reset-$(kit) \
-    signoff-bench-sim-$(kit) signoff-pair-$(kit) signoff-scan-enable-$(kit) signoff-cells-$(kit))
+    signoff-bench-sim-$(kit) signoff-enable-faults-$(kit) signoff-pair-$(kit) signoff-scan-enable-$(kit) signoff-cells-$(kit))
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -82,6 +82,9 @@ signoff-reset-$(1):
 
 signoff-bench-sim-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory bench-sim-$(1))
+
+signoff-enable-faults-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory enable-faults-$(1))
 
 signoff-pair-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory CHECK_THREADS=6 pair-$(1))
