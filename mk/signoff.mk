@@ -97,6 +97,24 @@ signoff-cells-$(1):
 endef
 $(foreach kit,$(KITS),$(eval $(call signoff_kit_rules,$(kit))))
 
+# Power on the handset's own rate (a pulse every five cycles), from the bench's handset run
+# Sign-off measures the workload run; this copy of the configuration names the handset run for the power check alone.
+POWER_HANDSET_DIR := $(BUILD)/power_handset
+.PHONY: power-handset
+power-handset: $(BUILD)/asap7/6_2_final.odb
+	@mkdir -p $(POWER_HANDSET_DIR)
+	@cp signoff/sts_corr_asap7.toml $(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml
+	@printf '\n[power]\nworkload = "test=handset"\n' >>$(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml
+	@signoff run $(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml --only power -j 4 --out $(POWER_HANDSET_DIR)/asap7 \
+	  >$(POWER_HANDSET_DIR)/asap7.log 2>&1; \
+	line=$$(grep -E '^(PASS|FAIL|OPEN) +power ' $(POWER_HANDSET_DIR)/asap7.log); \
+	figures=$$(python3 -c "import json; f = json.load(open('$(POWER_HANDSET_DIR)/asap7/report.json'))['figures']; \
+	  v = lambda k: f[k]['value'] if isinstance(f[k], dict) else f[k]; \
+	  print('%.2f mW (registers %.2f, clock tree %.2f, logic %.2f, leakage %.3f), workload %.0f ns' % tuple(v(k) for k in \
+	  ('power_mw', 'sequential_power_mw', 'clock_power_mw', 'combinational_power_mw', 'leakage_power_mw', 'workload_ns')))" 2>/dev/null); \
+	echo "power handset: asap7 $${figures:-none}: $$line"; \
+	case "$$line" in PASS*) test -n "$$figures" ;; *) exit 1 ;; esac
+
 # IR drop of each instance of a four-instance ASAP7 row
 # The instance pitch is not a multiple of the chip's M7 strap pitch, so instance k meets the straps shifted by
 # -k times the die width, modulo that pitch; each shift gets its feed points and a drop analysis of its own.

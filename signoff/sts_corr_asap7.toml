@@ -15,6 +15,16 @@ built = "build/checks/views/asap7/*.lef"
 committed = "views/asap7/*.lib"
 built = "build/checks/views/asap7/*.lib"
 
+# Power on the workload at the typical corner, 20% below release 1.0's 15.39 mW
+[[goal]]
+figure = "power_mw"
+max = 12.3
+
+# Routed utilization of the frozen core, the specification's 58%
+[[goal]]
+figure = "utilisation_pct"
+max = 58.0
+
 # Modes
 [[mode]]
 name = "func"

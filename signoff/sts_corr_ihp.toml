@@ -15,6 +15,16 @@ built = "build/checks/views/ihp/*.lef"
 committed = "views/ihp/*.lib"
 built = "build/checks/views/ihp/*.lib"
 
+# Power on the workload at the typical corner, 20% below release 1.0's 67.10 mW
+[[goal]]
+figure = "power_mw"
+max = 53.7
+
+# Routed utilization of the frozen core, the specification's 58%
+[[goal]]
+figure = "utilisation_pct"
+max = 58.0
+
 # Modes
 [[mode]]
 name = "func"
