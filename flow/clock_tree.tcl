@@ -78,12 +78,29 @@ progress "building on the tap, $gated gated nets and pclk"
 # Build the gated branches first, then the tree above them
 # The builder balances a gate by the delay of the branch behind it only once that branch exists, so a single
 # call leaves the gated registers a gate and a branch later than the free ones.
+set gate_masters {}
+foreach name [lrange $clock_nets 1 end-1] {
+  set gate [[[$block findNet $name] getFirstOutput] getInst]
+  dict set gate_masters [$gate getName] [$gate getMaster]
+}
 set options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -apply_ndr none]
 if {$clock_cluster_size > 0} {
   lappend options -sink_clustering_size $clock_cluster_size
 }
 clock_tree_synthesis -clk_nets [lrange $clock_nets 1 end-1] {*}$options
 clock_tree_synthesis -clk_nets [list [lindex $clock_nets 0] [lindex $clock_nets end]] {*}$options
+
+# Give each clock gate back its own size
+# The builder sizes a gate for the registers behind it, although a buffer of its branch now drives them.
+set resized 0
+dict for {name master} $gate_masters {
+  set gate [$block findInst $name]
+  if {[$gate getMaster] ne $master} {
+    $gate swapMaster $master
+    incr resized
+  }
+}
+progress "$resized of [dict size $gate_masters] clock gates sized back to their own cells"
 
 # Check that every listed net got buffers
 # The builder can leave a clock of ten registers or fewer without a tree, which sign-off refuses.
