@@ -104,7 +104,7 @@ POWER_HANDSET_DIR := $(BUILD)/power_handset
 power-handset: $(BUILD)/asap7/6_2_final.odb
 	@mkdir -p $(POWER_HANDSET_DIR)
 	@cp signoff/sts_corr_asap7.toml $(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml
-	@printf '\n[power]\nworkload = "test=handset"\n' >>$(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml
+	@printf '\n[power]\nworkload = "test=handset,pclk_ns=4.0"\n' >>$(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml
 	@signoff run $(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml --only power -j 4 --out $(POWER_HANDSET_DIR)/asap7 \
 	  >$(POWER_HANDSET_DIR)/asap7.log 2>&1; \
 	line=$$(grep -E '^(PASS|FAIL|OPEN) +power ' $(POWER_HANDSET_DIR)/asap7.log); \
