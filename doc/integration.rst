@@ -547,9 +547,10 @@ at the shift period. ``make scan-enable`` reports the worst paths from
 ``scan_en``, which reaches 8,094 scan flops and clock gates: in run 022 its
 worst hold slack was +36.5 ps at the slow corner and +7.5 ps at the fast
 one on ASAP7, and +0.287 ns and +0.065 ns on IHP. The chains are stitched
-by location after the first global placement. Chains 0 to 7 hold the
-``clk`` flops and chain 8 the ``pclk`` flops. The twelve flops of the
-synchronizers are on no chain.
+by location after the first global placement, and once a chain reaches a
+flop behind a clock gate it takes every flop of that gate in turn. Chains
+0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops. The twelve
+flops of the synchronizers are on no chain.
 
 .. list-table::
    :header-rows: 1

@@ -82,6 +82,9 @@ set scan_enable_pin SE
 set scan_in_pin SI
 set scan_out_pin QN
 set scan_inverts 1
+# Hops between clock branches needed hold buffers at the fast corner (1,134 scan inputs in release 1.0), so each
+# chain takes the flops of a clock gate in turn.
+set scan_keep_branches 1
 
 # placement
 set signal_layers M2-M6
@@ -117,6 +120,9 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_max_skew 25
 set clock_cluster_size 0
 set hold_margin 5
+# The *xp* pattern above also keeps out the kit's delay cells, which hold repair alone may use. One of them adds 13 to
+# 38 ps at the fast corner in at most the area of BUFx4, where buffers would take two or three in a row.
+set hold_cells {HB*_ASAP7_75t_R}
 
 # routing
 set route_adjustments {M2-M6 0.25}

@@ -253,6 +253,17 @@ proc report_routed_timing {name} {
   write_figures $name
 }
 
+# Repair hold, with the kit's delay cells freed for this step alone
+proc repair_hold {} {
+  if {[llength $::hold_cells] > 0} {
+    unset_dont_use $::hold_cells
+  }
+  repair_timing -hold -hold_margin $::hold_margin
+  if {[llength $::hold_cells] > 0} {
+    set_dont_use $::hold_cells
+  }
+}
+
 # Tie every supply pin to its net
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power

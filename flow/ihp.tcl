@@ -68,6 +68,9 @@ set scan_enable_pin SCE
 set scan_in_pin SCD
 set scan_out_pin Q
 set scan_inverts 0
+# Chains go by location alone. Only one scan input needed a hold buffer in release 1.0, and keeping clock branches
+# whole lengthened the chains by 43%, which cost more repair buffers than it saved.
+set scan_keep_branches 0
 
 # placement
 set signal_layers Metal2-Metal4
@@ -96,6 +99,7 @@ set clock_root_buffer sg13g2_buf_16
 set clock_max_skew 0.2
 set clock_cluster_size 8
 set hold_margin 0.03
+set hold_cells {}
 
 # routing
 # Metal2 carries most pin access, so the global router leaves half of it free. At two thirds the vertical

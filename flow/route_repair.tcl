@@ -10,7 +10,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Legalize the new cells and route their nets
 connect_supplies

@@ -38,8 +38,8 @@ proc centre {name} {
 }
 
 # Order flops down one half of a stripe and up the other, in bands of a few rows
-proc stripe_order {flops band} {
-  set placed [lmap flop $flops {concat [list $flop] [centre $flop]}]
+# Each flop comes as its name, x and y, and so does each of the other items below.
+proc stripe_order {placed band} {
   set placed [lsort -real -index 1 $placed]
   set middle [expr {[llength $placed] / 2}]
   set order {}
@@ -68,8 +68,8 @@ proc stripe_order {flops band} {
 }
 
 # Order flops by nearest neighbour from a start point
-proc nearest_order {flops start} {
-  set left [lmap flop $flops {concat [list $flop] [centre $flop]}]
+proc nearest_order {placed start} {
+  set left $placed
   set order {}
   lassign $start x y
   while {[llength $left] > 0} {
@@ -98,24 +98,101 @@ proc port_place {name} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
 }
 
+# Group the flops by clock branch
+# Flops whose clock net is driven by a cell (a clock gate) form a branch, and share their clock path down to that
+# net. Flops on a clock port's own net belong to no branch, because the tree splits them later by location.
+set branch {}
+set branch_flops {}
+foreach name [dict keys $scan_flops] {
+  set net [[[$block findInst $name] findITerm CLK] getNet]
+  if {[llength [$net getBTerms]] > 0} {
+    dict set branch $name ""
+  } else {
+    dict set branch $name [$net getName]
+    dict lappend branch_flops [$net getName] $name
+  }
+}
+progress "[dict size $branch_flops] clock branches hold [llength [concat {*}[dict values $branch_flops]]] scan flops"
+
+# Place each flop, or each branch as one item at the mean place of its flops
+# A hop between branches sees the skew and the on-chip variation of both clock paths below their common point, and
+# on ASAP7 most such hops needed hold buffers at the fast corner. Inside a branch the clock paths are shared. Where
+# the kit keeps branches whole, a chain takes all flops of a branch in turn.
+proc place_items {flops} {
+  set placed {}
+  set members {}
+  foreach flop $flops {
+    set net [dict get $::branch $flop]
+    if {$net eq "" || !$::scan_keep_branches} {
+      lappend placed [concat [list $flop] [centre $flop]]
+    } else {
+      dict lappend members $net $flop
+    }
+  }
+  dict for {net group} $members {
+    set x 0.0
+    set y 0.0
+    foreach flop $group {
+      lassign [centre $flop] flop_x flop_y
+      set x [expr {$x + $flop_x}]
+      set y [expr {$y + $flop_y}]
+    }
+    set item "branch $net"
+    dict set ::item_flops $item $group
+    lappend placed [list $item [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  }
+  return $placed
+}
+
+# Replace each branch item by its flops, from the one nearest the flop before
+proc expand_items {order start} {
+  set flops {}
+  foreach item $order {
+    if {![dict exists $::item_flops $item]} {
+      lappend flops $item
+      set start [centre $item]
+      continue
+    }
+    set group [lmap flop [dict get $::item_flops $item] {concat [list $flop] [centre $flop]}]
+    lappend flops {*}[nearest_order $group $start]
+    set start [centre [lindex $flops end]]
+  }
+  return $flops
+}
+
 # Cut each clock's flops into balanced chains
+# Flops of a branch sort at the branch's mean x, so that a stripe splits a branch only at its edge.
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set item_flops {}
 set chains {}
 foreach {clock numbers} $scan_chains {
   set flops [dict keys [dict filter $scan_flops value $clock]]
   set count [llength $numbers]
   if {$count == 1} {
-    dict set chains [lindex $numbers 0] [nearest_order $flops [port_place "scan_in\[[lindex $numbers 0]\]"]]
+    set start [port_place "scan_in\[[lindex $numbers 0]\]"]
+    dict set chains [lindex $numbers 0] [expand_items [nearest_order [place_items $flops] $start] $start]
     continue
   }
-  set by_x [lsort -real -index 1 [lmap flop $flops {concat [list $flop] [centre $flop]}]]
+  set by_x {}
+  foreach item [place_items $flops] {
+    lassign $item name x
+    set group [list $name]
+    if {[dict exists $item_flops $name]} {
+      set group [dict get $item_flops $name]
+    }
+    foreach flop $group {
+      lappend by_x [list $flop $x]
+    }
+  }
+  set by_x [lsort -real -index 1 $by_x]
   set first 0
   set index 0
   foreach number $numbers {
     incr index
     set last [expr {([llength $by_x] * $index) / $count - 1}]
     set stripe [lmap flop [lrange $by_x $first $last] {lindex $flop 0}]
-    dict set chains $number [stripe_order $stripe [expr {4 * $row_height}]]
+    set order [stripe_order [place_items $stripe] [expr {4 * $row_height}]]
+    dict set chains $number [expand_items $order [port_place "scan_in\[$number\]"]]
     set first [expr {$last + 1}]
   }
 }
@@ -256,7 +333,18 @@ foreach number [lsort -integer [dict keys $chains]] {
   foreach flop $order {
     puts $chain_file "  [string map {\\\[ \[ \\\] \]} $flop]"
   }
-  progress "chain $number on $clock: [llength $order] flops, $inversions inversions ($parity)"
+  set changes 0
+  set length 0.0
+  foreach from [lrange $order 0 end-1] to [lrange $order 1 end] {
+    if {[dict get $branch $from] ne [dict get $branch $to]} {
+      incr changes
+    }
+    lassign [centre $from] from_x from_y
+    lassign [centre $to] to_x to_y
+    set length [expr {$length + abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  }
+  progress [format "chain %d on %s: %d flops, %d inversions (%s), %d branch changes, %.0f um between flops" \
+    $number $clock [llength $order] $inversions $parity $changes $length]
 }
 close $chain_file
 

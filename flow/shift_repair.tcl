@@ -11,7 +11,7 @@ estimate_parasitics -placement
 report_timing_figures 4_4_before_repair
 
 # Repair hold at both corners
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 
 # Legalize and check
 connect_supplies

@@ -44,3 +44,4 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,ihp,022_release,bc9d324,signoff,0.499,0,0.030,0,0,894343,45864,release 1.0; make signoff RELEASE=1 21 of 21 steps in 28 min; SIGNOFF PASS with --release; views checked as rebuilt; hand-off constraints read alone in both modes; same DEF as 019
 2026-12-23,asap7,023_pair_opensta,bb2c694,pair,0.0237,-,0.0050,-,-,5836.3,35866,flat pair timed in OpenSTA with the pair script unchanged; setup between registers +23.7 ps at SS against +9.3 ps in the layout tool's timer; equals the single block's +23.7 ps from the hand-off read
 2026-12-23,ihp,023_pair_opensta,bb2c694,pair,0.495,-,0.067,-,-,894343,45864,flat pair timed in OpenSTA with the pair script unchanged; agrees with the layout tool's timer within 1 ps
+2026-12-23,asap7,024_scan_branches,986feb3+,signoff,0.0216,0,0.0058,0,0,5757.9,34941,scan chains take each clock gate's flops in turn and hold repair may use HB delay cells; routed utilization 57.29%; 768 hold cells against 1984; sign-off --only slack electrical clocks placement routing drc lvs power ir passed
