@@ -322,14 +322,16 @@ seen to fail once on a bad input.
    * - ``make handoff``
      - Writes each mode's stand-alone constraints on the routed layout and
        reads each file in a fresh OpenSTA session with only the hand-off
-       netlist, SPEF and the kit's Liberty. Fails on a warning while
-       reading, on any fault that ``check_setup`` lists (unconstrained
-       endpoints, unclocked registers, loops, clock conflicts), and on any
-       difference from the constraints that the layout session held.
+       timing netlist, SPEF and the kit's Liberty. Fails on a filler, tap
+       or end cap cell in the netlist, on a warning while reading, on any
+       fault that ``check_setup`` lists (unconstrained endpoints, unclocked
+       registers, loops, clock conflicts), and on any difference from the
+       constraints that the layout session held.
      - ``make handoff-faults``: an exception on an instance that does not
        exist, the result ports' output delays left out, and an input
        budget raised by 0.01 ns. Each copy failed, for its own reason
-       (run 022).
+       (run 022). The physical netlist in place of the timing netlist
+       fails on its filler cells.
    * - ``make view-clock``
      - Reads the clock insertion delay of each Liberty view, and fails
        where a view lacks a clock pin's tree path tables.

@@ -19,6 +19,7 @@ detailed_placement
 improve_placement
 check_placement -verbose
 check_supply_pins
+check_tie_nets
 
 run_hook clock_repair
 report_timing_figures 4_3_clock_repair

@@ -264,6 +264,122 @@ proc repair_hold {} {
   }
 }
 
+# Fanout limit of the kit's Liberty views, 0 where they set none
+proc fanout_limit {} {
+  set limit 0
+  foreach corner {slow fast} {
+    foreach file $::libs($corner) {
+      set channel [open $file]
+      if {[string match *.gz $file]} {
+        zlib push gunzip $channel
+      }
+      set text [read $channel]
+      close $channel
+      foreach {match value} [regexp -all -inline {default_max_fanout\s*:\s*([0-9.]+)} $text] {
+        if {$limit == 0 || $value < $limit} {
+          set limit $value
+        }
+      }
+    }
+  }
+  return [expr {int($limit)}]
+}
+
+# Nets driven by a tie cell, a cell whose only signal pin is its output
+proc tie_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set outputs {}
+    set inputs 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $iterm
+      } else {
+        incr inputs
+      }
+    }
+    if {$inputs == 0 && [llength $outputs] == 1 && [[lindex $outputs 0] getNet] ne "NULL"} {
+      lappend nets [[lindex $outputs 0] getNet]
+    }
+  }
+  return $nets
+}
+
+# Input pins of a net
+proc net_inputs {net} {
+  set inputs {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+# Fail on a tie net over the fanout limit or into a buffer, and on a reset pin that nothing drives or that shares
+# its net with more loads than the limit
+# The timer skips the fanout check on constant nets, so these nets are counted here.
+proc check_tie_nets {} {
+  set limit [fanout_limit]
+  set faults {}
+  set tie_nets [tie_nets]
+  set tied 0
+  set repeaters {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+      dict set repeaters [get_property $cell name] 1
+    }
+  }
+  foreach net $tie_nets {
+    set inputs [net_inputs $net]
+    set loads [expr {[llength $inputs] + [llength [$net getBTerms]]}]
+    incr tied $loads
+    if {$limit > 0 && $loads > $limit} {
+      lappend faults "tie net [$net getName] has $loads loads, over the limit of $limit"
+    }
+    foreach iterm $inputs {
+      if {[dict exists $repeaters [[[$iterm getInst] getMaster] getName]]} {
+        lappend faults "tie net [$net getName] is buffered by [[$iterm getInst] getName]"
+      }
+    }
+  }
+  set reset_nets {}
+  foreach pin [all_registers -async_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+      lappend faults "reset pin [get_full_name $pin] is unconnected"
+    } elseif {![dict exists $reset_nets $net]} {
+      dict set reset_nets $net [get_full_name $pin]
+    }
+  }
+  foreach {net pin} $reset_nets {
+    set inputs [llength [net_inputs $net]]
+    set drivers [expr {[llength [$net getITerms]] - $inputs}]
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr drivers
+      } else {
+        incr inputs
+      }
+    }
+    if {$drivers == 0} {
+      lappend faults "reset pin $pin is on [$net getName], which nothing drives"
+    }
+    if {$limit > 0 && $inputs > $limit} {
+      lappend faults "reset pin $pin is on [$net getName], which has $inputs loads, over the limit of $limit"
+    }
+  }
+  if {[llength $faults] > 0} {
+    error "[llength $faults] faults on tie and reset nets:\n[join [lrange $faults 0 19] \n]"
+  }
+  set bound [expr {$limit > 0 ? "at most $limit loads a net" : "no fanout limit"}]
+  progress "[llength $tie_nets] tie nets hold $tied loads, none buffered, and [dict size $reset_nets] nets reach\
+    reset pins ($bound)"
+}
+
 # Tie every supply pin to its net
 proc connect_supplies {} {
   add_global_connection -net VDD -pin_pattern {^VDD$} -power

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] common.tcl]
 
 set clock_tree_built 1
 load_stage 6_1_fill
+check_tie_nets
 
 # Write the routed design before extraction
 run_hook final

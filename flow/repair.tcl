@@ -34,6 +34,7 @@ progress [format "fast threshold cells: %d of %d (%.1f%%, limit %.0f%%)" \
 
 connect_supplies
 check_supply_pins
+check_tie_nets
 run_hook repair
 report_timing_figures 3_3_repair
 save_stage 3_3_repair

@@ -18,6 +18,7 @@ detailed_placement
 check_placement -verbose
 global_route -end_incremental
 check_supply_pins
+check_tie_nets
 
 # Start detailed routing only when timing is nearly met
 run_hook route_repair

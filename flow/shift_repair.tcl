@@ -18,6 +18,7 @@ connect_supplies
 detailed_placement
 check_placement -verbose
 check_supply_pins
+check_tie_nets
 
 run_hook shift_repair
 report_timing_figures 4_4_shift_repair

@@ -26,21 +26,34 @@ $(HANDOFF_CHECK_DIR)/$(1)/sts_corr_$(2).sdc: $(FINAL_DB_$(1)) $(FINAL_SPEF_$(1))
 endef
 $(foreach kit,$(KITS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(kit),$(mode)))))
 
+# Timing netlist of kit $(1) without filler, tap and end cap cells, and the physical netlist with them
+define handoff_netlist_rules
+$(HANDOFF_CHECK_DIR)/$(1)/sts_corr.v: $(FINAL_DB_$(1)) scripts/handoff_netlist.tcl
+	@echo "$(1): hand-off netlists"
+	@mkdir -p $(HANDOFF_CHECK_DIR)/$(1)/logs
+	@DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(HANDOFF_CHECK_DIR)/$(1) $(LAYOUT_SESSION) $(CHECK_THREADS) scripts/handoff_netlist.tcl \
+	  >$(HANDOFF_CHECK_DIR)/$(1)/logs/netlist.log 2>&1 \
+	  || { grep -E '^HANDOFF|ERROR|Error' $(HANDOFF_CHECK_DIR)/$(1)/logs/netlist.log; rm -f $$@; exit 1; }
+	@grep -E '^HANDOFF NETLIST' $(HANDOFF_CHECK_DIR)/$(1)/logs/netlist.log | sed 's/^HANDOFF NETLIST: /$(1): /'
+endef
+$(foreach kit,$(KITS),$(eval $(call handoff_netlist_rules,$(kit))))
+
 # Read one mode's hand-off constraints of kit $(1) in a fresh timing session, from the hand-off folder alone
 handoff_read = KIT=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sts_corr_$(2).sdc \
   DUMP_FILE=$(HANDOFF_CHECK_DIR)/$(1)/dump_$(2).sdc OUT_DUMP=$(HANDOFF_CHECK_DIR)/$(1)/read_$(2).sdc \
   sta -no_init -exit scripts/handoff_read.tcl >$(HANDOFF_CHECK_DIR)/$(1)/logs/read_$(2).log 2>&1
 
-# GDS, LEF, Liberty at every corner, netlist, SPEF and the stand-alone constraints of kit $(1), in one folder, each
-# mode's constraints then read from that folder alone
+# GDS, LEF, Liberty at every corner, timing and physical netlists, SPEF and the stand-alone constraints of kit $(1),
+# in one folder, each mode's constraints then read from that folder alone
 define handoff_rules
-handoff-$(1): $(BUILD)/$(1)/final.gds views-$(1) $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(1)/sts_corr_$(mode).sdc)
+handoff-$(1): $(BUILD)/$(1)/final.gds views-$(1) $(HANDOFF_CHECK_DIR)/$(1)/sts_corr.v \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(1)/sts_corr_$(mode).sdc)
 	@rm -rf $(HANDOFF_DIR)/$(1)
 	@mkdir -p $(HANDOFF_DIR)/$(1)
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF_DIR)/$(1)/sts_corr.gds
 	cp $(VIEWS_DIR)/$(1)/sts_corr.lef $(HANDOFF_DIR)/$(1)/
 	cp $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib) $(HANDOFF_DIR)/$(1)/
-	cp $(FINAL_NETLIST_$(1)) $(HANDOFF_DIR)/$(1)/sts_corr.v
+	cp $(HANDOFF_CHECK_DIR)/$(1)/sts_corr.v $(HANDOFF_CHECK_DIR)/$(1)/sts_corr_physical.v $(HANDOFF_DIR)/$(1)/
 	cp $(FINAL_SPEF_$(1)) $(HANDOFF_DIR)/$(1)/sts_corr.spef
 	cp $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(1)/sts_corr_$(mode).sdc) $(HANDOFF_DIR)/$(1)/
 	@cd $(HANDOFF_DIR)/$(1) && sha256sum * >SHA256SUMS
@@ -68,14 +81,19 @@ view-clock-$(1): views-$(1)
 endef
 $(foreach kit,$(KITS),$(eval $(call view_clock_rules,$(kit))))
 
-# The read check on faulty copies of IHP's functional-mode hand-off constraints: each must fail, with its reason
+# The read check on faulty copies of IHP's functional-mode hand-off constraints, and on the physical netlist in
+# place of the timing one: each must fail, with its reason
 HANDOFF_FAULT_DIR := $(HANDOFF_CHECK_DIR)/faults
 .PHONY: handoff-faults
 handoff-faults: handoff-ihp
 	@rm -rf $(HANDOFF_FAULT_DIR) && mkdir -p $(HANDOFF_FAULT_DIR)/logs
 	@python3 scripts/handoff_faults.py $(HANDOFF_DIR)/ihp/sts_corr_func.sdc $(HANDOFF_FAULT_DIR) >$(HANDOFF_FAULT_DIR)/cases.txt
+	@cp $(HANDOFF_DIR)/ihp/sts_corr_func.sdc $(HANDOFF_FAULT_DIR)/physical.sdc
+	@echo "physical netlist: sts_corr_physical.v holds" >>$(HANDOFF_FAULT_DIR)/cases.txt
 	@while read -r name expected; do \
-	  KIT=ihp HANDOFF_FOLDER=$(HANDOFF_DIR)/ihp HANDOFF_SDC=$(HANDOFF_FAULT_DIR)/$$name.sdc \
+	  netlist=$(HANDOFF_DIR)/ihp/sts_corr.v; \
+	  if [ $$name = physical ]; then netlist=$(HANDOFF_DIR)/ihp/sts_corr_physical.v; fi; \
+	  KIT=ihp HANDOFF_FOLDER=$(HANDOFF_DIR)/ihp HANDOFF_NETLIST=$$netlist HANDOFF_SDC=$(HANDOFF_FAULT_DIR)/$$name.sdc \
 	    DUMP_FILE=$(HANDOFF_CHECK_DIR)/ihp/dump_func.sdc OUT_DUMP=$(HANDOFF_FAULT_DIR)/read_$$name.sdc \
 	    sta -no_init -exit scripts/handoff_read.tcl >$(HANDOFF_FAULT_DIR)/logs/$$name.log 2>&1 & \
 	done <$(HANDOFF_FAULT_DIR)/cases.txt; wait; failed=0; \

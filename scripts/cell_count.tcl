@@ -63,6 +63,7 @@ proc cell_class {name master} {
     rebuffer* repair remap* repair split* repair gate_clone* repair
     fanout* repair max_* repair load* repair wire* repair
     ANTENNA* antenna
+    tie_* tie
   } {
     if {[string match $pattern $name]} {
       return $class
@@ -117,7 +118,7 @@ proc count_def {file} {
   return $counts
 }
 
-set classes {synthesized port repair clock hold antenna}
+set classes {synthesized tie port repair clock hold antenna}
 set columns [concat step placed area $classes flops scan_flops clock_gates]
 set output [open $out_file w]
 puts $output "# placed cells after each layout step of $kit, by the class of their names"

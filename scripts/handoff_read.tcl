@@ -1,14 +1,19 @@
 # Hand-off constraints in a fresh timing session
 #
-# Loads the kit's Liberty at every corner and, from the hand-off folder alone, the netlist, the SPEF and one mode's
-# constraints. Fails where reading them warns or errs (an object that matches nothing, say), where any endpoint is
-# left unconstrained or any other setup check finds a fault, or where the constraints that the session holds differ
-# from those that the layout session held when it wrote the file. Reports the worst slack at each corner.
+# Loads the kit's Liberty at every corner and, from the hand-off folder alone, the timing netlist, the SPEF and one
+# mode's constraints. Fails where the netlist holds a filler, tap or end cap cell, where reading the constraints warns
+# or errs (an object that matches nothing, say), where any endpoint is left unconstrained or any other setup check
+# finds a fault, or where the constraints that the session holds differ from those that the layout session held when
+# it wrote the file. Reports the worst slack at each corner.
 
 set kit $::env(KIT)
 set project [file normalize [file join [file dirname [info script]] ..]]
 set folder $::env(HANDOFF_FOLDER)
 set sdc_file $::env(HANDOFF_SDC)
+set netlist_file $folder/sts_corr.v
+if {[info exists ::env(HANDOFF_NETLIST)]} {
+  set netlist_file $::env(HANDOFF_NETLIST)
+}
 set dump_file $::env(DUMP_FILE)
 set out_dump $::env(OUT_DUMP)
 
@@ -50,11 +55,41 @@ if {[catch {
   }
 
   # The hand-off folder's netlist, parasitics and constraints
-  read_verilog $folder/sts_corr.v
+  read_verilog $netlist_file
   link_design sts_corr
   read_spef $folder/sts_corr.spef
   report_parasitic_annotation
   set failures 0
+
+  # Refuse physical-only cells, found by their class in the kit's LEF
+  # The kit's Liberty gives some fillers a cell without arcs, so a timer would link them without a word.
+  set physical {}
+  foreach lef $cell_lefs {
+    set input [open $lef]
+    set macro ""
+    while {[gets $input line] >= 0} {
+      if {[regexp {^\s*MACRO\s+(\S+)} $line -> name]} {
+        set macro $name
+      } elseif {$macro ne "" && [regexp {^\s*CLASS\s+(CORE\s+SPACER|CORE\s+WELLTAP|ENDCAP)\M} $line]} {
+        lappend physical $macro
+      }
+    }
+    close $input
+  }
+  if {[llength $physical] == 0} {
+    error "no filler, tap or end cap class in $cell_lefs"
+  }
+  set held 0
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] in $physical} {
+      incr held
+    }
+  }
+  if {$held > 0} {
+    progress "netlist: [file tail $netlist_file] holds $held physical-only cells (filler, tap or end cap)"
+    incr failures
+  }
+  progress "[file tail $netlist_file]: [llength [get_cells *]] cells, $held physical-only"
   set text [captured { read_sdc $sdc_file }]
   puts $text
   foreach line [faults $text] {
