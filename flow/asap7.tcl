@@ -117,6 +117,16 @@ set trunk_width {M5 0.12 M6 0.16}
 set trunk_spacing {M5 0.072 M6 0.072}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
+# The roots behind the gates and the leaves are named, because the builder otherwise puts BUFx16f or
+# BUFx12f behind every gate, whose input load is that of about five flops.
+set clock_gate_buffer BUFx8_ASAP7_75t_L
+set clock_leaf_buffer BUFx8_ASAP7_75t_L
+# Behind BUFx8 leaves the routed flops see 45 ps (median) to 59 ps at SS, against the kit's 320 ps. The aim
+# that the builder takes from the libraries, 37.5 ps, splits the clusters behind the gates.
+set clock_max_slew 60
+# The builder raises every ICGx2 to ICGx6p67DC or ICGx8DC, whose clock pin load is 2.7 times as large, so
+# these stay out of the tree.
+set clock_dont_use {ICGx*DC_ASAP7_75t_L}
 set clock_max_skew 25
 set clock_cluster_size 0
 set hold_margin 5

@@ -83,12 +83,34 @@ foreach name [lrange $clock_nets 1 end-1] {
   set gate [[[$block findNet $name] getFirstOutput] getInst]
   dict set gate_masters [$gate getName] [$gate getMaster]
 }
-set options [list -buf_list $clock_buffers -root_buf $clock_root_buffer -max_skew $clock_max_skew -apply_ndr none]
+set options [list -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer -max_slew $clock_max_slew \
+  -max_skew $clock_max_skew -apply_ndr none]
 if {$clock_cluster_size > 0} {
   lappend options -sink_clustering_size $clock_cluster_size
 }
-clock_tree_synthesis -clk_nets [lrange $clock_nets 1 end-1] {*}$options
-clock_tree_synthesis -clk_nets [list [lindex $clock_nets 0] [lindex $clock_nets end]] {*}$options
+
+# Keep the kit's barred clock cells out of both trees
+if {[llength $clock_dont_use] > 0} {
+  set_dont_use $clock_dont_use
+}
+clock_tree_synthesis -clk_nets [lrange $clock_nets 1 end-1] -root_buf $clock_gate_buffer {*}$options
+
+# Hold the gated branches while the tree above them is built
+# The second call resizes the buffers of trees that already stand. It raised every buffer behind the IHP gates
+# to sg13g2_buf_16, whatever the first call had built.
+set branch_insts {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend branch_insts $inst
+  }
+}
+progress "[llength $branch_insts] buffers behind the gates held"
+clock_tree_synthesis -clk_nets [list [lindex $clock_nets 0] [lindex $clock_nets end]] -root_buf $clock_root_buffer \
+  {*}$options
+foreach inst $branch_insts {
+  $inst setDoNotTouch 0
+}
 
 # Give each clock gate back its own size
 # The builder sizes a gate for the registers behind it, although a buffer of its branch now drives them.

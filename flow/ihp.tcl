@@ -96,6 +96,16 @@ set trunk_width {Metal3 0.4 Metal4 0.4}
 set trunk_spacing {Metal3 0.42 Metal4 0.42}
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+# The roots behind the gates and the leaves are named, because the builder otherwise takes the fastest cells
+# of the library for them. Each buffer costs internal energy in proportion to its drive, so sg13g2_buf_16
+# leaves cost eight times what sg13g2_buf_2 leaves do.
+set clock_gate_buffer sg13g2_buf_4
+set clock_leaf_buffer sg13g2_buf_2
+# Behind sg13g2_buf_2 leaves the routed flops see 0.11 ns (median) to 0.21 ns at the slow corner, against the
+# kit's 2.5 ns. The aim that the builder takes from the libraries, 84 ps, allows only half-filled clusters or
+# larger leaves.
+set clock_max_slew 0.25
+set clock_dont_use {}
 set clock_max_skew 0.2
 set clock_cluster_size 8
 set hold_margin 0.03
