@@ -149,3 +149,53 @@ foreach {stage title} $steps {
 }
 close $output
 progress "table in $out_file"
+
+# Count the hold cells of the final layout whose chain ends at a scan input
+# A chain runs from cell to cell through hold cells alone, so its far ends are the pins that it holds.
+set file $build_dir/6_2_final.def
+set input [open $file]
+set text [read $input]
+close $input
+set start [string first "\nNETS " $text]
+set end [string first "\nEND NETS" $text]
+if {$start < 0 || $end < 0} {
+  error "no NETS section in $file"
+}
+set driven_by [dict create]
+set loads_of [dict create]
+foreach statement [split [string range $text $start $end] ";"] {
+  set pins [regexp -all -inline {\(\s*(\S+)\s+(\S+)\s*\)} $statement]
+  set hold_driver ""
+  set loads {}
+  foreach {match inst pin} $pins {
+    set inst [string map {\\ {}} $inst]
+    if {[string match hold* $inst] && [regexp {^(Y|X|Z|Q)$} $pin]} {
+      set hold_driver $inst
+    } elseif {$inst ne "PIN"} {
+      lappend loads [list $inst $pin]
+    }
+  }
+  if {$hold_driver ne ""} {
+    dict set loads_of $hold_driver $loads
+  }
+}
+set reaching 0
+dict for {cell loads} $loads_of {
+  set seen [dict create $cell 1]
+  set pending $loads
+  set found 0
+  while {[llength $pending] > 0 && !$found} {
+    set pending [lassign $pending load]
+    lassign $load inst pin
+    if {[dict exists $loads_of $inst]} {
+      if {![dict exists $seen $inst]} {
+        dict set seen $inst 1
+        lappend pending {*}[dict get $loads_of $inst]
+      }
+    } elseif {$pin eq $scan_in_pin} {
+      set found 1
+    }
+  }
+  incr reaching $found
+}
+progress "hold cells in the final layout: [dict size $loads_of], of which $reaching end at a scan input ($scan_in_pin)"
