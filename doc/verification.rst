@@ -293,6 +293,14 @@ seen to fail once on a bad input.
        internal reset: every run of both kits failed on the assertion in
        ``corr_ctrl`` at 2 ns, before the reset synchronizer had clocked.
        An assertion made false after reset also failed all nine runs.
+   * - ``make enable-faults``
+     - Copies the RTL with one clock gate's enable tied to 0 at a time,
+       for each of the 17 clock gates that it finds, and runs the
+       testbench's nine runs on each copy in the four-state simulator.
+       Fails when a copy passes every run, or when the unchanged RTL
+       fails a run. It prints the runs that catch each gate.
+     - The same check with only the ``core_reset`` run, which passes with
+       the clip level gate and the readback copy gate held at 0 (run 025).
    * - Floorplan check
      - Holds the placed design to the frozen outline, 58% utilization
        before the tree, 1.2 tall to 1 wide, the SLVT share on ASAP7, the
