@@ -10,7 +10,7 @@ abutted edge. Everything that you see at the ports is specified in the
 Interface specification. These notes cover what you need to place, power,
 clock, time, reset and test the block on a chip, and what it leaves to the
 chip. Figures are from the release run of
-release 1.0 (run 022: ``make signoff RELEASE=1``, ``make handoff`` and
+release 1.1 (run 027: ``make signoff RELEASE=1``, ``make handoff`` and
 ``make ir-row`` in a clean checkout), unless a row names another run.
 
 Placing a row of instances
@@ -116,35 +116,35 @@ and ``u_stream``), which the plan holds to 30 ps and 0.25 ns.
      - ``pclk``, mean
      - West to east spread
    * - ASAP7 SS
-     - 268 ps, 278 ps
-     - 26 ps
-     - 66 ps
-     - 5.0 ps
+     - 280 ps, 296 ps
+     - 35 ps
+     - 67 ps
+     - 1.5 ps
    * - ASAP7 TT
-     - 199 ps, 209 ps
-     - 21 ps
+     - 208 ps, 220 ps
+     - 26 ps
      - 48 ps
-     - 4.7 ps
+     - 0.8 ps
    * - ASAP7 FF
-     - 162 ps, 171 ps
-     - 18 ps
+     - 168 ps, 179 ps
+     - 22 ps
      - 38 ps
-     - 4.4 ps
+     - 0.6 ps
    * - IHP slow
-     - 1.83 ns, 1.90 ns
-     - 0.16 ns
-     - 0.43 ns
-     - 0.024 ns
+     - 2.00 ns, 2.12 ns
+     - 0.23 ns
+     - 0.49 ns
+     - 0.068 ns
    * - IHP typical
-     - 1.17 ns, 1.22 ns
-     - 0.11 ns
-     - 0.27 ns
-     - 0.017 ns
+     - 1.27 ns, 1.35 ns
+     - 0.14 ns
+     - 0.31 ns
+     - 0.033 ns
    * - IHP fast
-     - 0.80 ns, 0.83 ns
-     - 0.07 ns
-     - 0.19 ns
-     - 0.014 ns
+     - 0.86 ns, 0.91 ns
+     - 0.09 ns
+     - 0.21 ns
+     - 0.012 ns
 
 The Liberty views carry the insertion delay as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin, the earliest and the
@@ -161,35 +161,35 @@ at a slew of 20 ps (ASAP7) or 0.2 ns (IHP) at the pin:
      - ``pclk``, ideal edge
      - ``pclk``, with slew
    * - ASAP7 ``ss``
-     - 215 to 254 ps
-     - 221 to 260 ps
-     - 43 to 46 ps
-     - 49 to 52 ps
+     - 224 to 271 ps
+     - 230 to 277 ps
+     - 45 to 49 ps
+     - 51 to 55 ps
    * - ASAP7 ``tt``
-     - 162 to 192 ps
-     - 167 to 197 ps
-     - 33 to 36 ps
-     - 38 to 41 ps
+     - 169 to 203 ps
+     - 174 to 208 ps
+     - 34 to 37 ps
+     - 40 to 42 ps
    * - ASAP7 ``ff``
-     - 133 to 158 ps
-     - 137 to 162 ps
+     - 137 to 165 ps
+     - 142 to 169 ps
      - 28 to 30 ps
-     - 32 to 34 ps
+     - 32 to 35 ps
    * - IHP ``slow``
-     - 1.61 to 1.76 ns
-     - 1.71 to 1.86 ns
-     - 0.32 to 0.32 ns
-     - 0.42 to 0.42 ns
+     - 1.74 to 1.96 ns
+     - 1.84 to 2.06 ns
+     - 0.35 to 0.36 ns
+     - 0.45 to 0.46 ns
    * - IHP ``typ``
-     - 1.03 to 1.13 ns
-     - 1.11 to 1.21 ns
-     - 0.21 to 0.21 ns
-     - 0.29 to 0.29 ns
+     - 1.12 to 1.25 ns
+     - 1.20 to 1.33 ns
+     - 0.23 to 0.23 ns
+     - 0.31 to 0.31 ns
    * - IHP ``fast``
-     - 0.71 to 0.77 ns
-     - 0.77 to 0.84 ns
-     - 0.14 to 0.15 ns
-     - 0.21 to 0.21 ns
+     - 0.76 to 0.84 ns
+     - 0.83 to 0.91 ns
+     - 0.16 to 0.16 ns
+     - 0.22 to 0.22 ns
 
 Balance your clock to the ``clk`` pins of a row, not to the block's
 registers. The stream link between two abutted instances is timed inside
@@ -254,8 +254,8 @@ VSS alternating, each net at twice the block's own strap pitch.
      - 55 and 44
      - 135 and 135
    * - Block's drop, worst rail
-     - 1.36%
-     - 0.13%
+     - 1.20%
+     - 0.14%
 
 Use that pitch or a finer one. On IHP your straps run along the row, so
 every instance sees them at the same offset. On ASAP7 the instance pitch
@@ -277,22 +277,24 @@ three instances of a row of four with the straps shifted accordingly.
      - 6.48 um
      - 20.52 um
    * - Block's drop, worst rail
+     - 1.20%
      - 1.36%
-     - 1.44%
-     - 1.17%
-     - 1.34%
+     - 1.07%
+     - 1.18%
 
-The block draws 15.4 mW on ASAP7 at 0.7 V and 67.1 mW on IHP at 1.2 V in
-the specification's workload at the typical corner, about 22 mA and 56 mA
-on average (sign-off's power figure). Its peak current comes at the clock
-edges and is not bounded here: see Left to the chip.
+The block draws 8.7 mW on ASAP7 at 0.7 V and 35.1 mW on IHP at 1.2 V in
+the specification's workload at the typical corner, about 12 mA and 29 mA
+on average (sign-off's power figure). At the handset's rate, a pulse
+every five cycles, the ASAP7 block draws 7.57 mW (``make
+power-handset``). Its peak current comes at the clock edges and is not
+bounded here: see Left to the chip.
 
 Hand-off views
 --------------
 
 ``make handoff`` puts the views of each kit into ``build/handoff/<kit>/``
-with a list of their SHA-256 sums (``SHA256SUMS``); run 022 records the
-sums of release 1.0.
+with a list of their SHA-256 sums (``SHA256SUMS``); run 027 records the
+sums of release 1.1, and run 022 those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +364,7 @@ while the file is read (an object that matches nothing), on any
 unconstrained endpoint, unclocked register, loop or clock conflict that
 ``check_setup`` finds, and on any difference between the constraints
 that the fresh session holds and those that the layout session held.
-In run 022 all four files read with no warning and no fault, and their
+In run 027 all four files read with no warning and no fault, and their
 constraints equalled the layout session's line for line. The fresh
 session's worst slack was:
 
@@ -374,26 +376,26 @@ session's worst slack was:
      - Typical
      - Fast
    * - ASAP7 functional
-     - +23.7 ps, +24.2 ps
-     - +196.7 ps, +11.0 ps
-     - +235.3 ps, +4.4 ps
+     - +23.8 ps, +21.9 ps
+     - +197.9 ps, +9.7 ps
+     - +235.9 ps, +4.0 ps
    * - ASAP7 shift
-     - +98.9 ps, +24.2 ps
-     - +344.1 ps, +11.0 ps
-     - +477.1 ps, +4.4 ps
+     - +94.0 ps, +21.9 ps
+     - +342.5 ps, +9.0 ps
+     - +473.9 ps, +2.9 ps
    * - IHP functional
-     - +0.495 ns, +0.181 ns
-     - +1.503 ns, +0.098 ns
-     - +1.763 ns, +0.041 ns
+     - +0.367 ns, +0.157 ns
+     - +1.477 ns, +0.084 ns
+     - +1.746 ns, +0.036 ns
    * - IHP shift
-     - +1.086 ns, +0.181 ns
-     - +2.688 ns, +0.098 ns
-     - +3.641 ns, +0.041 ns
+     - +0.968 ns, +0.157 ns
+     - +2.636 ns, +0.084 ns
+     - +3.603 ns, +0.036 ns
 
 Sign-off times each corner in a session of its own, picks its reference
 register at that corner alone, and extracts its own parasitics, so its
-figures differ slightly: setup +27.1 ps and hold +4.5 ps on ASAP7, setup
-+0.499 ns and hold +0.030 ns on IHP. ``make handoff-faults`` shows the
+figures differ slightly: setup +27.2 ps and hold +1.1 ps on ASAP7, setup
++0.367 ns and hold +0.029 ns on IHP. ``make handoff-faults`` shows the
 check refusing three faulty copies of IHP's functional-mode file: one
 with an exception on an instance that does not exist, one without the
 output delays of the result ports, and one with an input budget raised
@@ -478,7 +480,7 @@ each instance's crossing exceptions and times every path between
 registers, inside both instances and across the stream link, and the
 check fails on a negative slack. Port slack of the pair counts from the
 clock at the pair's pins, not from the mean arrival at the registers, so
-it serves only the comparison and does not judge the budgets. Run 022
+it serves only the comparison and does not judge the budgets. Run 027
 gave at every corner:
 
 .. list-table::
@@ -489,38 +491,39 @@ gave at every corner:
      - Stream link, setup and hold
      - Largest difference, views against flat
    * - ASAP7 SS
-     - +9.3 ps, +24.2 ps
-     - +431.2 ps, +175.6 ps
-     - 3.2 ps
+     - +3.5 ps, +21.9 ps
+     - +437.7 ps, +159.7 ps
+     - 2.6 ps
    * - ASAP7 TT
-     - +239.0 ps, +12.2 ps
-     - +543.2 ps, +113.9 ps
-     - 3.2 ps
+     - +244.4 ps, +10.7 ps
+     - +550.9 ps, +101.1 ps
+     - 2.6 ps
    * - ASAP7 FF
-     - +359.8 ps, +4.9 ps
-     - +607.5 ps, +76.7 ps
-     - 3.2 ps
+     - +368.7 ps, +6.3 ps
+     - +611.9 ps, +67.4 ps
+     - 2.7 ps
    * - IHP slow
-     - +0.494 ns, +0.226 ns
-     - +3.339 ns, +1.141 ns
-     - 0.006 ns
+     - +0.366 ns, +0.232 ns
+     - +3.609 ns, +0.805 ns
+     - 0.010 ns
    * - IHP typical
-     - +2.234 ns, +0.125 ns
-     - +4.028 ns, +0.670 ns
-     - 0.006 ns
+     - +2.157 ns, +0.132 ns
+     - +4.211 ns, +0.473 ns
+     - 0.010 ns
    * - IHP fast
-     - +3.245 ns, +0.067 ns
-     - +4.435 ns, +0.405 ns
-     - 0.005 ns
+     - +3.192 ns, +0.070 ns
+     - +4.542 ns, +0.286 ns
+     - 0.009 ns
 
 The stream link's slack is what your clock may spend as skew between the
-``clk`` pins of two neighbours: at least 76.7 ps of hold and 431 ps of
-setup on ASAP7, 0.405 ns and 3.34 ns on IHP. The flat timing runs in the
+``clk`` pins of two neighbours: at least 67.4 ps of hold and 437 ps of
+setup on ASAP7, 0.286 ns and 3.61 ns on IHP. The flat timing runs in the
 layout tool's timer, which in the pair added delay to gates whose inputs
-switch together, and read setup inside the ASAP7 block 17.9 ps below
-sign-off (run 019, on the same layout). The same script in OpenSTA reads
-+23.7 ps at SS inside the pair, the single block's own figure with the
-flow's parasitics (run 023), so the pair itself costs no setup.
+switch together, and reads setup inside the ASAP7 block below sign-off
+(+3.5 ps against +27.2 ps in run 027). On release 1.0's layout the same
+script in OpenSTA read the single block's own figure inside the pair (run
+023), so the pair itself cost no setup there. That reading was not
+repeated on release 1.1's layout.
 
 Scan
 ----
@@ -553,11 +556,12 @@ and capture cycles at the shift clock, within its budget of 30% of the
 shift period. The shift-mode constraints leave ``scan_en`` free, so its
 tree to every scan flop and clock gate and the capture cycle are both timed
 at the shift period. ``make scan-enable`` reports the worst paths from
-``scan_en``, which reaches 8,094 scan flops and clock gates: in run 022 its
-worst hold slack was +36.5 ps at the slow corner and +7.5 ps at the fast
-one on ASAP7, and +0.287 ns and +0.065 ns on IHP. The chains are stitched
-by location after the first global placement, and once a chain reaches a
-flop behind a clock gate it takes every flop of that gate in turn. Chains
+``scan_en``, which reaches 8,220 scan flops and clock gates: in run 027 its
+worst hold slack was +25.8 ps at the slow corner and +2.1 ps at the fast
+one on ASAP7, and +0.415 ns and +0.132 ns on IHP. The chains are stitched
+by location after the first global placement. On ASAP7, once a chain
+reaches a flop behind a clock gate it takes every flop of that gate in
+turn. Chains
 0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops. The twelve
 flops of the synchronizers are on no chain.
 
@@ -571,13 +575,13 @@ flops of the synchronizers are on no chain.
      - Parity, IHP
    * - 0
      - ``clk``
-     - 984
-     - straight
+     - 985
+     - inverting
      - straight
    * - 1 to 7
      - ``clk``
-     - 985 each
-     - inverting
+     - 986 each
+     - straight
      - straight
    * - 8
      - ``pclk``
@@ -652,8 +656,8 @@ Left to the chip
 - **Decoupling.** The block holds no decoupling cells: its fillers are
   plain fillers (on IHP the kit's decap cells break rule M1.b of its
   deck). Add decoupling capacitance in your grid or in rows near the
-  block for its switching current, about 22 mA on average on ASAP7 and
-  56 mA on IHP (Power grid), with its peaks at the clock edges.
+  block for its switching current, about 12 mA on average on ASAP7 and
+  29 mA on IHP (Power grid), with its peaks at the clock edges.
 - **Antennas.** IHP's LEF carries the antenna areas of the block's pins,
   so your router can repair the nets that reach the block. ASAP7's LEF
   carries none, and sign-off's antenna check does not apply to ASAP7.

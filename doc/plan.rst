@@ -152,9 +152,9 @@ Size
 The specification put the block at about 45,000 placed cells on ASAP7 and
 33,000 on IHP, as estimates to be replaced after trial synthesis. The
 counts below are measured, and they replace those estimates. They are
-taken by ``make cell-count`` from the layout step databases of the sign-off
-build of run 019 (``runs/018_size.rst``). Areas are cell areas from the
-kits' LEF sizes, without taps, end caps and filler.
+taken by ``make cell-count`` from the layout step databases of release
+1.1 (runs 026 and 027, which built the same layouts). Areas are cell
+areas from the kits' LEF sizes, without taps, end caps and filler.
 
 .. list-table::
    :header-rows: 1
@@ -166,87 +166,129 @@ kits' LEF sizes, without taps, end caps and filler.
      - IHP cells
      - IHP um2
    * - Synthesized netlist
-     - 32,296
-     - 4,821
-     - 39,498
-     - 686,676
+     - 31,865
+     - 4,790
+     - 38,867
+     - 680,173
    * - Scan flops swapped in
      - +0
-     - +578
+     - +579
      - +0
-     - +115,164
-   * - Design repair in global placement
-     - +986
-     - +114
-     - +3,702
-     - +26,681
+     - +115,280
+   * - Design repair in global placement, IHP tie cells
+     - +906
+     - +106
+     - +3,373
+     - +24,714
    * - Scan stitching
      - -9
      - -0.4
      - -9
      - -65
    * - Port buffers and design repair
-     - +370
-     - +36
-     - +862
-     - +5,871
+     - +384
+     - +38
+     - +985
+     - +6,878
    * - Clock trunk and tree
-     - +326
-     - +145
-     - +1,469
-     - +52,912
+     - +644
+     - +117
+     - +2,082
+     - +25,496
    * - Setup and hold repair after the tree
-     - +1,522
-     - +106
-     - -139
-     - +880
+     - +308
+     - +11
+     - +57
+     - +1,720
    * - Hold repair in the shift mode
-     - +25
-     - +3
+     - +9
+     - +0.4
      - +19
-     - +138
+     - +149
    * - Repair after global routing
-     - +350
-     - +35
-     - +462
-     - +6,087
+     - +214
+     - +17
+     - +461
+     - +3,671
    * - Placed, routed
-     - 35,866
-     - 5,836
-     - 45,864
-     - 894,343
-   * - Hold buffers among them
-     - 1,984
+     - 34,321
+     - 5,658
+     - 45,835
+     - 858,015
+   * - Routed utilization (sign-off)
+     - 56.31%
      - 
-     - 113
+     - 55.61%
      - 
 
-Both netlists hold 7,946 flops and 160 clock gates. Scan swaps 7,934
+Both netlists hold 7,954 flops and 278 clock gates. Scan swaps 7,942
 flops for their scan twins in place, which adds area but no cell. The
 twelve flops of the synchronizers stay plain. Stitching removes the nine
 tie cells that held the ``scan_out`` ports low.
 
 The synthesized netlist sets most of the count, and each library takes a
 different number of cells for the same logic. ASAP7 has AND-OR cells of
-three levels and up to eight inputs (AO32, OA332, OA222 and others, 12,718
-cells of the netlist), full adders and majority cells (870). The tap sums,
-the magnitude and the comparisons of the median and the peak therefore
-take few cells. Its flop has only an inverting output, which costs most of
-its 7,107 inverters. IHP's AND-OR cells have two levels and at most five
-inputs (a21oi, a22oi, a221oi and o21ai, 14,306 cells), and it has no full
-adder or majority cell. Each adder bit is built from XOR and two-level
-gates, which gives 1,535 XOR and XNOR cells and 8,902 two-input gates.
+three levels and up to eight inputs (AO32, OA332, OA222 and others),
+full adders and majority cells. The tap sums, the magnitude and the
+comparisons of the median and the peak therefore take few cells. Its flop
+has only an inverting output, which costs most of its inverters. IHP's
+AND-OR cells have two levels and at most five inputs (a21oi, a22oi,
+a221oi and o21ai), and it has no full adder or majority cell. Each adder
+bit is built from XOR and two-level gates.
 
-The layout adds 11% to the cell count on ASAP7 and 16% on IHP. Hold
-buffers make most of the ASAP7 growth. At 801 ps with 8 ps of hold
-uncertainty, a flop's output reaches the next flop's scan input after
-little delay, and 1,134 of the hold chains end at a scan input (SI). IHP's
-Liberty limits every net to a fanout of 8, clocks included, and every IHP
-flop has an asynchronous reset pin. Design repair therefore builds buffer
-trees on the tie that holds the 7,942 unused reset pins high, on
-``scan_en`` (8,094 loads) and on 183 further nets of more than eight loads
-(5,168 buffers in global placement, where the 868 buffers of synthesis are
-removed). The clock tree needs 1,469 buffers to reach 8,106 clock pins.
+Release 1.1 removed cells that bought nothing. The figures of release 1.0
+are those of run 022, on its own RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18
+
+   * - Cells
+     - Release 1.0
+     - Release 1.1
+   * - ASAP7 hold cells, routed
+     - 1,984
+     - 577
+   * - ASAP7 hold cells whose chain ends at a scan input
+     - 1,194
+     - 245
+   * - ASAP7 clock gates raised to double-height cells
+     - 160
+     - 0
+   * - IHP buffers on the reset tie net, global placement
+     - 1,366
+     - 0
+   * - IHP tie cells serving reset pins
+     - 1
+     - 994
+   * - IHP clock tree buffers, of them sg13g2_buf_16
+     - 1,469, 965
+     - 2,082, 77
+   * - IHP hold cells, of them ending at a scan input
+     - 113, 2
+     - 134, 46
+
+At 801 ps with 8 ps of hold uncertainty, a flop's output reaches the next
+flop's scan input after little delay. On release 1.0's layout every scan
+input that needed a hold cell at the fast corner sat on a hop between
+clock branches, where the clock paths below their common point see skew
+and derates without the reconvergence credit (run 024). ASAP7's chains
+therefore take every flop of a clock gate in turn, and hold repair may use
+the kit's HB delay cells, one of which adds 13 to 38 ps at the fast corner
+in at most the area of a BUFx4. The remaining scan input hold cells sit
+mostly on hops between leaves of the free tree, which the stitch can't
+see before the tree is built. IHP keeps its chains by location, since
+keeping branches whole there added 43% of chain wire.
+
+IHP's Liberty limits every net to a fanout of 8, clocks included, and
+every IHP flop has an asynchronous reset pin. The 7,950 unused reset pins
+are held high by tie cells placed beside them, eight pins to a cell, in
+place of the buffer tree that timing-driven placement built on one tie
+net. Each layout step checks that no tie net is buffered or over the
+limit. Design repair still builds buffer trees on ``scan_en`` and on
+further nets of more than eight loads. The clock tree needs 2,082
+buffers, most of them sg13g2_buf_2 leaves, to reach the clock pins in
+clusters of at most eight.
 
 ``TAPS`` stays at 48 on both kits. The 48-tap window is the function that
 both products use, three beats of 16 taps that cover the window that the
@@ -258,6 +300,96 @@ the APB side do not shrink with the taps. At 32 taps ASAP7 would land
 further below its estimate and IHP would still be above its own after the
 layout, so no accepted value brings both kits to the estimates. At 48 taps
 both kits meet every limit on the frozen outline.
+
+Power
+-----
+
+Sign-off measures power on the final netlist with its extracted
+parasitics, at the typical corner, with the activity of the testbench's
+workload run: a pulse every three cycles, the peak rate, in blocks of 48
+pulses. Release 1.1 sets a goal on that figure 20% below release 1.0 on
+each kit (12.3 mW on ASAP7, 53.7 mW on IHP), which sign-off judges. The
+handset sends a pulse every five cycles. ``make power-handset`` runs the
+same power check on ASAP7 with the testbench's handset run as the
+workload.
+
+.. list-table:: Sign-off power at the typical corner, mW
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - 
+     - ASAP7, 1.0
+     - ASAP7, 1.1
+     - IHP, 1.0
+     - IHP, 1.1
+   * - Registers and clock gates
+     - 7.58
+     - 3.69
+     - 38.28
+     - 20.01
+   * - Clock tree
+     - 3.71
+     - 2.45
+     - 17.44
+     - 7.88
+   * - Logic
+     - 4.09
+     - 2.57
+     - 11.38
+     - 7.19
+   * - Leakage
+     - 0.030
+     - 0.032
+     - 0.012
+     - 0.011
+   * - Workload, total
+     - 15.39
+     - 8.72
+     - 67.10
+     - 35.09
+   * - Handset rate, total
+     - 13.98
+     - 7.57
+     - 
+     - 
+
+Release 1.0's per-instance report showed that most registers clocked on
+every cycle, although many of them change only at a block end or when
+the clip level is written. Release 1.1 removes that power in three
+steps, each judged on the routed layout with the workload's activity
+before the next was taken.
+
+.. list-table:: What each change saved, workload power in mW
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Change
+     - ASAP7
+     - IHP
+     - Run
+   * - Clock gates on the registers that hold (RTL freeze lists them)
+     - 15.39 to 10.17
+     - 67.10 to 39.65
+     - 025
+   * - Clock gates kept at their synthesized size after the tree
+     - 10.17 to 9.31
+     - 
+     - 025
+   * - Clock tree leaves and gate roots sized for power, with the IHP
+       tie cells and the ASAP7 scan chain order
+     - 9.31 to 8.72
+     - 39.65 to 35.09
+     - 025
+
+The register groups of the new clock gates drew 3.86 mW on ASAP7 and
+17.59 mW on IHP in release 1.0, with their gates included
+(``scripts/power_groups.py`` on the two per-instance reports). The
+registers of the history rows, the medians' hold registers and the
+readback copy were gated already. The accumulators load only on a beat
+that carries a pulse, and at the workload's peak rate every beat does, so
+their power stays. The sample and clip registers at the south edge still
+load on every cycle, because a gate there would take its enable straight
+from the ``smp_first`` port, inside the port's input budget.
 
 Floorplan
 ---------
@@ -348,11 +480,18 @@ registered tree with per-lane copies. In shift mode ``scan_mode`` bypasses
 the synchronizers.
 
 Clock gates sit per lane and tap group over the accumulators, per lane and
-row over the history, and per lane over the median hold registers. Each
-takes ``scan_en`` as its test enable.
+row over the history, and per lane over the median hold registers and the
+readback copy. Since release 1.1 each lane also gates its group select,
+its three compressor stages, its history flags, its median compare stage
+and its clip levels, and the control and the combiner gate their
+block-end stages (278 gates in all, listed in RTL freeze). Each takes
+``scan_en`` as its test enable.
 
 The clock tree is a placed trunk from the south-west pin to the centre of
 the core, with the tree builder balancing every net below it, gated or not.
+Its leaves and the roots behind the gates are small buffers (BUFx8 on
+ASAP7, sg13g2_buf_2 leaves and sg13g2_buf_4 roots on IHP), because a
+clock buffer's internal energy grows with its drive.
 The west capture register and the east feedthrough register sit at
 opposite edges and must be clocked within 30 ps (ASAP7) or 0.25 ns (IHP)
 of each other.
@@ -435,6 +574,17 @@ layout check passed on the frozen outline, and the remaining work was in the
 flow and the scripts. A later RTL change needs a reason from a report, a
 review or a failing test, and is listed in this section with that reason.
 
+Release 1.1 adds clock gates for power, with release 1.0's per-instance
+power report as the reason (see Power). Ports, pipeline depth, result
+latency, the stream register and the function are those of release 1.0:
+the locked testbench passes unchanged on both kits, and the stitched
+netlists are proved equal to the RTL. Each gate's enable, held at 0, is
+caught by the testbench (``make enable-faults``). An enable held at 1
+changes only power, and sign-off's mutant check proves such mutants
+equivalent or sets them aside.
+Savings are the power of each group's registers and gate in release 1.0
+against release 1.1, on the workload at the typical corner, ASAP7 first.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 40 35
@@ -452,3 +602,46 @@ review or a failing test, and is listed in this section with that reason.
        the testbench).
      - None. Synthesis reads no assertion, and both kits' synthesized
        netlists are byte for byte those of the freeze.
+   * - ``corr_compress``: the absolute value, magnitude and code stages
+       each load under a clock gate, enabled by the stage's incoming
+       valid flag (``sum_last``, ``abs_valid``, ``magnitude_valid``).
+     - Release 1.0's power report: ``abs_i``, ``abs_q``, ``magnitude``
+       and ``code`` of every lane, 928 flops, 1.42 mW on ASAP7, loaded on
+       every cycle or through an enable multiplexer.
+     - 48 clock gates, in place of the enable multiplexers of ``abs_i``,
+       ``abs_q`` and ``abs_group``. Saved 1.56 mW on ASAP7 and
+       7.29 mW on IHP, gates included.
+   * - ``corr_median``: the compare stage (``codes``, ``not_above``,
+       ``codes_group``) loads under a gate enabled by ``read_valid``.
+     - ``g_lane[*].u_median.codes``: 640 flops, 0.96 mW, loaded on every
+       cycle.
+     - 16 clock gates. Saved 1.23 mW and 5.63 mW.
+   * - ``corr_accum``: ``sum_group`` loads under a gate enabled by the
+       beat's last flag.
+     - ``sum_group``: 48 flops, 0.22 mW, which rotate with every beat and
+       steer the sum selection.
+     - 16 clock gates. Saved 0.19 mW and 0.42 mW.
+   * - ``corr_history``: ``row_valid`` and ``read_group`` load under a
+       gate enabled by reset, clear or ``code_valid``.
+     - ``u_history.row_valid`` among 229 flops of 0.33 mW that change
+       once a block.
+     - 16 clock gates. Saved 0.18 mW and 0.89 mW.
+   * - ``corr_clip`` and ``corr_ctrl``: ``level_next`` and ``level_block``
+       load under a gate enabled when the level source differs from its
+       value of the cycle before (``level_change``, from a copy in
+       ``corr_ctrl``), while in reset, or when a block takes its level.
+     - ``level_next`` and ``level_block``: 224 flops, 0.35 mW, which
+       change only on a write of CLIP or a block's first pulse.
+     - 16 clock gates, 7 flops and a 7-bit compare. Saved 0.33 mW and
+       1.66 mW, the copy's own power taken off.
+   * - ``corr_ctrl``: the lane row copies load under a gate enabled on
+       the cycle after the row pointer loads (``row_moved``), and the
+       block-end groups of stages 3 to 8 under a gate enabled while a
+       block end is on its way.
+     - ``lane_row`` and ``end_group``, among the 229 flops of 0.33 mW.
+     - 2 clock gates and 1 flop. Saved 0.16 mW and 0.73 mW.
+   * - ``corr_combine``: ``hold_group``, the quad stage, ``near_peak``
+       and the first-tap stage load under gates enabled by their
+       incoming valid flags.
+     - 110 flops of 0.22 mW, loaded on every cycle.
+     - 4 clock gates. Saved 0.21 mW and 0.97 mW.

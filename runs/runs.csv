@@ -45,3 +45,11 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7,023_pair_opensta,bb2c694,pair,0.0237,-,0.0050,-,-,5836.3,35866,flat pair timed in OpenSTA with the pair script unchanged; setup between registers +23.7 ps at SS against +9.3 ps in the layout tool's timer; equals the single block's +23.7 ps from the hand-off read
 2026-12-23,ihp,023_pair_opensta,bb2c694,pair,0.495,-,0.067,-,-,894343,45864,flat pair timed in OpenSTA with the pair script unchanged; agrees with the layout tool's timer within 1 ps
 2026-12-23,asap7,024_scan_branches,986feb3+,signoff,0.0216,0,0.0058,0,0,5757.9,34941,scan chains take each clock gate's flops in turn and hold repair may use HB delay cells; routed utilization 57.29%; 768 hold cells against 1984; sign-off --only slack electrical clocks placement routing drc lvs power ir passed
+2026-12-23,asap7,025_power_recovery,45cd72d,final,0.0182,0,0.0057,-,-,5928.4,36072,clock gates on the registers that hold; sign-off power 15.39 to 10.17 mW; flow's final timing; utilization 59.0%
+2026-12-23,asap7,025_power_recovery,38444b1,signoff,0.0272,0,0.0011,0,0,5658.3,34321,gates kept at their own size; scan chains by clock branch; clock tree leaves sized for power; power 8.72 mW; utilization 56.3%; sign-off slack clocks electrical power passed
+2026-12-23,ihp,025_power_recovery,45cd72d,final,0.523,0,0.063,-,-,906710,45648,clock gates on the registers that hold; sign-off power 67.10 to 39.65 mW; flow's final timing; utilization 58.8%
+2026-12-23,ihp,025_power_recovery,38444b1,signoff,0.367,0,0.029,0,0,858015,45835,tie cells beside the reset pins; clock tree leaves and gate roots sized for power; power 35.09 mW; utilization 55.6%; sign-off slack clocks electrical power passed
+2026-12-23,asap7,026_record,3b092a3,signoff,0.0272,0,0.0011,0,0,5658.4,34321,make signoff RECORD=1; 23 of 23 steps; SIGNOFF PASS with lock check
+2026-12-23,ihp,026_record,3b092a3,signoff,0.367,0,0.029,0,0,858015,45835,make signoff RECORD=1; 23 of 23 steps; SIGNOFF PASS with the kit's extra DRC rules
+2026-12-23,asap7,027_release,8b865b2,signoff,0.0272,0,0.0011,0,0,5658.4,34321,release 1.1; make signoff RELEASE=1 in a clean checkout with the lock beside it; 23 of 23 steps; SIGNOFF PASS
+2026-12-23,ihp,027_release,8b865b2,signoff,0.367,0,0.029,0,0,858015,45835,release 1.1; make signoff RELEASE=1 in a clean checkout with the lock beside it; 23 of 23 steps; SIGNOFF PASS
