@@ -45,7 +45,8 @@ ci-bench-sim-%:
 	$(call ci_step,$(MAKE) --no-print-directory bench-sim-$*)
 
 # Clock gate enables held at 0 against the testbench
-ci-enable-faults-%:
+# It follows the four-state testbench step, because both write the kit's cell model list.
+ci-enable-faults-%: ci-bench-sim-%
 	$(call ci_step,$(MAKE) --no-print-directory enable-faults-$*)
 
 # Flow through placement, scan stitched
