@@ -53,3 +53,4 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,ihp,026_record,3b092a3,signoff,0.367,0,0.029,0,0,858015,45835,make signoff RECORD=1; 23 of 23 steps; SIGNOFF PASS with the kit's extra DRC rules
 2026-12-23,asap7,027_release,8b865b2,signoff,0.0272,0,0.0011,0,0,5658.4,34321,release 1.1; make signoff RELEASE=1 in a clean checkout with the lock beside it; 23 of 23 steps; SIGNOFF PASS
 2026-12-23,ihp,027_release,8b865b2,signoff,0.367,0,0.029,0,0,858015,45835,release 1.1; make signoff RELEASE=1 in a clean checkout with the lock beside it; 23 of 23 steps; SIGNOFF PASS
+2026-12-23,asap7,028_drc_seeds,8b865b2,drc,-,-,-,-,0,5658.4,34321,26 more DRC seeds on release 1.1's layout all passed; 117 of 120 windows covered; columns 0 and 9 of row 7 and column 8 of row 11 never drawn
