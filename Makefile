@@ -1,18 +1,24 @@
 # Pujili-CORR build
 
-KITS := asap7 ihp
+# Sign-off levels and the kit of each; asap7_1g5 is the 1.4976 GHz grade of the ASAP7 block
+LEVELS := asap7 ihp asap7_1g5
+KIT_asap7 := asap7
+KIT_ihp := ihp
+KIT_asap7_1g5 := asap7
+# A level's settings file sources its kit's, so both are inputs of every step
+$(foreach level,$(LEVELS),$(eval SETTINGS_$(level) := $(sort flow/$(KIT_$(level)).tcl flow/$(level).tcl)))
 BUILD := build
 
 include tools/flow.mk
+include tools/timer.mk
 
-# design inputs per kit
+# design inputs per level
 RTL_COMMON := $(sort $(wildcard rtl/*.sv))
 RTL_asap7 := $(RTL_COMMON) $(sort $(wildcard rtl/asap7/*.sv))
 RTL_ihp := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
-SDC_asap7 ?= constraints/sts_corr_asap7_func.sdc
-SDC_ihp ?= constraints/sts_corr_ihp_func.sdc
-SHIFT_SDC_asap7 ?= constraints/sts_corr_asap7_shift.sdc
-SHIFT_SDC_ihp ?= constraints/sts_corr_ihp_shift.sdc
+RTL_asap7_1g5 := $(RTL_asap7)
+$(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/sts_corr_$(level)_func.sdc))
+$(foreach level,$(LEVELS),$(eval SHIFT_SDC_$(level) ?= constraints/sts_corr_$(level)_shift.sdc))
 
 # steps of each stage, in order
 STEPS_floorplan := 2_1_floorplan:floorplan 2_2_pins:pins 2_3_pdn:pdn 2_4_scan_swap:scan_swap
@@ -37,10 +43,10 @@ define update_sum
 	if [ "$$new" != "$$(cat $(1) 2>/dev/null)" ]; then echo "$$new" >$(1).$$$$ && mv $(1).$$$$ $(1); echo "inputs of $(notdir $(basename $(1))) changed"; fi
 endef
 
-# synthesis of kit $(1)
+# synthesis of level $(1)
 define synth_rules
 $(BUILD)/$(1)/1_synth.sum: FORCE
-	$$(call update_sum,$$@,$$(TOOL_VERSIONS) $$(RTL_$(1)),tools/synth.tcl flow/design.tcl flow/$(1).tcl $$(RTL_$(1)) $$(SDC_$(1)))
+	$$(call update_sum,$$@,$$(TOOL_VERSIONS) $$(RTL_$(1)),tools/synth.tcl flow/design.tcl $$(SETTINGS_$(1)) $$(RTL_$(1)) $$(SDC_$(1)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/1_synth.sum
 	@echo "$(1): synthesis"
@@ -50,10 +56,10 @@ $(1)-synth: $(BUILD)/$(1)/1_synth.v
 .PHONY: $(1)-synth
 endef
 
-# layout step $(3) of kit $(1), from the output $(2) of the step before
+# layout step $(3) of level $(1), from the output $(2) of the step before
 define step_rules
 $(BUILD)/$(1)/$(3).sum: $(2) FORCE
-	$$(call update_sum,$$@,$$(TOOL_VERSIONS),$(2) flow/$(4).tcl flow/$(1).tcl $$(FLOW_COMMON) $$(SDC_$(1)) $$(SHIFT_SDC_$(1)))
+	$$(call update_sum,$$@,$$(TOOL_VERSIONS),$(2) flow/$(4).tcl $$(SETTINGS_$(1)) $$(FLOW_COMMON) $$(SDC_$(1)) $$(SHIFT_SDC_$(1)))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).sum
 	@echo "$(1): $(4)"
@@ -63,8 +69,8 @@ $(1)-$(4): $(BUILD)/$(1)/$(3).odb
 .PHONY: $(1)-$(4)
 endef
 
-# chain the steps of every stage of kit $(1)
-define kit_rules
+# chain the steps of every stage of level $(1)
+define level_rules
 $(eval $(call synth_rules,$(1)))
 $(eval previous := $(BUILD)/$(1)/1_synth.v)
 $(foreach stage,$(STAGES),\
@@ -74,18 +80,18 @@ $(foreach stage,$(STAGES),\
   $(eval $(1)-$(stage): $(previous))\
   $(eval .PHONY: $(1)-$(stage)))
 endef
-$(foreach kit,$(KITS),$(eval $(call kit_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-synth: $(addsuffix -synth,$(KITS))
-$(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(KITS))))
+synth: $(addsuffix -synth,$(LEVELS))
+$(foreach stage,$(STAGES),$(eval $(stage): $(addsuffix -$(stage),$(LEVELS))))
 
 # equivalence of the stitched netlist with the RTL
-equiv: $(addsuffix -equiv,$(KITS))
-$(foreach kit,$(KITS),$(eval $(kit)-equiv: $(BUILD)/$(kit)/3_2_scan_stitch.odb ; @$$(call equiv_run,$(kit))))
-.PHONY: $(addsuffix -equiv,$(KITS))
+equiv: $(addsuffix -equiv,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval $(level)-equiv: $(BUILD)/$(level)/3_2_scan_stitch.odb ; @$$(call equiv_run,$(level))))
+.PHONY: $(addsuffix -equiv,$(LEVELS))
 
 # GDS of the final layout, the kit's cells as instances
-gds: $(addsuffix -gds,$(KITS))
+gds: $(addsuffix -gds,$(LEVELS))
 define gds_rules
 $(BUILD)/$(1)/gds.sum: $(BUILD)/$(1)/6_2_final.odb FORCE
 	$$(call update_sum,$$@,$(1),$(BUILD)/$(1)/6_2_final.def $(BUILD)/$(1)/6_2_final.stream scripts/stream_gds.py)
@@ -99,12 +105,12 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.sum
 $(1)-gds: $(BUILD)/$(1)/final.gds
 .PHONY: $(1)-gds
 endef
-$(foreach kit,$(KITS),$(eval $(call gds_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 
-# clock reports of kit $(1) on step $(2), one session a corner, with the parasitics $(3) where given
-clocks: $(addsuffix -clocks,$(KITS))
+# clock reports of level $(1) on step $(2), one session a corner, with the parasitics $(3) where given
+clocks: $(addsuffix -clocks,$(LEVELS))
 define clock_rules
-$(BUILD)/$(1)/reports/$(2).clocks: $(BUILD)/$(1)/$(2).odb scripts/clock_report.tcl flow/$(1).tcl flow/design.tcl $$(SDC_$(1))
+$(BUILD)/$(1)/reports/$(2).clocks: $(BUILD)/$(1)/$(2).odb scripts/clock_report.tcl $$(SETTINGS_$(1)) flow/design.tcl $$(SDC_$(1))
 	@echo "$(1): clock report on $(2)"
 	@rm -f $$@; failed=0; for corner in $(CORNERS); do \
 	  KIT=$(1) CORNER=$$$$corner DEF_FILE=$(BUILD)/$(1)/$(2).def SDC_FILE=$$(SDC_$(1)) \
@@ -116,14 +122,14 @@ $(BUILD)/$(1)/reports/$(2).clocks: $(BUILD)/$(1)/$(2).odb scripts/clock_report.t
 $(1)-clocks: $(BUILD)/$(1)/reports/4_3_clock_repair.clocks $(BUILD)/$(1)/reports/6_2_final.clocks
 .PHONY: $(1)-clocks
 endef
-$(foreach kit,$(KITS),$(eval $(call clock_rules,$(kit),4_3_clock_repair,)))
-$(foreach kit,$(KITS),$(eval $(call clock_rules,$(kit),6_2_final,$(BUILD)/$(kit)/6_2_final.spef)))
+$(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level),4_3_clock_repair,)))
+$(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level),6_2_final,$(BUILD)/$(level)/6_2_final.spef)))
 
 # pictures of the placed and routed layouts
-pictures: $(foreach kit,$(KITS),doc/images/$(kit)_placed.png doc/images/$(kit)_routed.png)
+pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
 define picture_rules
 $(BUILD)/$(1)/picture_$(3).sum: $(BUILD)/$(1)/$(2).odb FORCE
-	$$(call update_sum,$$@,$(1) $(3),$(BUILD)/$(1)/$(2).def scripts/picture.tcl flow/$(1).tcl)
+	$$(call update_sum,$$@,$(1) $(3),$(BUILD)/$(1)/$(2).def scripts/picture.tcl $$(SETTINGS_$(1)))
 
 doc/images/$(1)_$(3).png: $(BUILD)/$(1)/picture_$(3).sum
 	@echo "$(1): $(3) picture"
@@ -131,11 +137,11 @@ doc/images/$(1)_$(3).png: $(BUILD)/$(1)/picture_$(3).sum
 	  openroad -no_init -no_splash -gui -exit scripts/picture.tcl >$(BUILD)/$(1)/logs/picture_$(3).log 2>&1 \
 	  || { tail -20 $(BUILD)/$(1)/logs/picture_$(3).log; exit 1; }
 endef
-$(foreach kit,$(KITS),$(eval $(call picture_rules,$(kit),3_4_detail_place,placed)))
-$(foreach kit,$(KITS),$(eval $(call picture_rules,$(kit),6_2_final,routed)))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),3_4_detail_place,placed)))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),6_2_final,routed)))
 
 clean:
-	for kit in $(KITS); do find $(BUILD)/$$kit -mindepth 1 -maxdepth 1 ! -name scratch -exec rm -rf {} +; done
+	for level in $(LEVELS); do find $(BUILD)/$$level -mindepth 1 -maxdepth 1 ! -name scratch -exec rm -rf {} +; done
 .PHONY: clean
 
 -include $(sort $(wildcard mk/*.mk))

@@ -144,3 +144,70 @@ block end, the pin counts against the edge pitches, the stream wire delay
 across the width, hold across the abutment with minimum delays of 0, and
 the crossing bounds. Clock insertion on both kits is tight against its
 limit and is measured on the first tree.
+
+Speed grade at 1.4976 GHz
+-------------------------
+
+The plan's speed grade section and the grade's locked limits were read
+against the requirements and release 1.1's records, by reading and
+arithmetic alone. The limits differ from the 1.248 GHz file only in the
+period (667.7 ps) and the crossing bound, and were found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A split accumulator carry was offered as a multicycle path because
+       each tap is written once in three cycles. The adder's inputs (the
+       clipped sample and the group select) change on every beat, and at a
+       block end the compressor reads the new sum in the next cycle, so the
+       exception would pass sums that have not settled.
+     - high
+     - Every accumulator path stays a single-cycle path.
+     - The grade's sign-off with no multicycle path on the accumulators,
+       and the locked testbench on every level
+   * - S2
+     - The budget took the 520 ps to which the stages were sized, but that
+       was gates alone at 1.248 GHz. At 667.7 ps about 520 ps is left for
+       gates and wire together, and every endpoint under +134 ps of setup at
+       SS in release 1.1 fails when the release 1.1 netlist is kept.
+     - high
+     - About 400 ps of gates per stage. The endpoints under +134 ps are
+       listed by stage and cause before any change, and the RTL is
+       synthesized for the grade's own period.
+     - Runs 030 and the placed timing at SS of each change
+   * - S3
+     - Scaled by power, the static drop reaches about 1.45% on the single
+       block and 1.64% at the worst instance of a row of four, against
+       1.5%. The grid change was unsized and shares M5 and M6 with the pins
+       and the clock trunk.
+     - high
+     - The grid change is sized on release 1.1's layout with the currents
+       scaled by 1.25, clear of the pins and the trunk, and insertion and
+       pin access are measured again.
+     - Run 031, ``make ir-row`` and sign-off's ir check on the grade,
+       ``make clocks``
+   * - S4
+     - The two-instance check read the flat setup 23.7 ps below sign-off's
+       single-block figure in the layout tool's timer, a term never traced.
+       The grade closes near zero, so that term alone turns its pair
+       negative.
+     - high
+     - The term is traced on release 1.1's layout with an OpenSTA reading
+       beside it, before the grade's pair is judged.
+     - Run 029, ``make pair`` on both ASAP7 levels
+   * - S5
+     - The stream paths were given 324 ps inside the block, but the east
+       output path of one instance and the west input path of the next
+       add. Two such paths and the uncertainty take 671.4 ps of 667.7 ps.
+     - low
+     - Both stream paths stay under the neighbour's assumed 320 ps, and
+       the integration notes give the pair's measured link slack as the
+       allowance for skew between neighbouring ``clk`` pins.
+     - ``make pair`` on the grade, link slack in the integration notes

@@ -91,6 +91,20 @@ Signals use M1 to M6 on ASAP7 and Metal1 to Metal4 on IHP. M7 and above
 layer that the block uses over its whole area, so you can route over the
 block only on the layers left to the chip.
 
+Speed grades
+------------
+
+The ASAP7 block also comes as a 1.4976 GHz grade, built from the same RTL
+with the same outline. Its LEF view has the same size, the same signal
+pins at the same offsets and layers as the 1.248 GHz view, and the same
+supply nets, so you can place either grade in the same site and abut
+either to either. Its supply pins may be wider or more numerous where its
+grid is strengthened, but every M6 strap of the 1.248 GHz view is still in
+place, so your M7 straps at the pitch and offsets of Power grid land on
+both grades. ``make pin-compat`` checks the two views for this. Both
+grades name the macro and its Liberty cell ``sts_corr``, so one chip
+library holds one grade at a time.
+
 Clocks
 ------
 
@@ -480,8 +494,8 @@ each instance's crossing exceptions and times every path between
 registers, inside both instances and across the stream link, and the
 check fails on a negative slack. Port slack of the pair counts from the
 clock at the pair's pins, not from the mean arrival at the registers, so
-it serves only the comparison and does not judge the budgets. Run 027
-gave at every corner:
+it serves only the comparison and does not judge the budgets. Run 029
+gave at every corner, on release 1.1's layout:
 
 .. list-table::
    :header-rows: 1
@@ -491,15 +505,15 @@ gave at every corner:
      - Stream link, setup and hold
      - Largest difference, views against flat
    * - ASAP7 SS
-     - +3.5 ps, +21.9 ps
+     - +23.7 ps, +21.9 ps
      - +437.7 ps, +159.7 ps
      - 2.6 ps
    * - ASAP7 TT
-     - +244.4 ps, +10.7 ps
+     - +252.1 ps, +10.7 ps
      - +550.9 ps, +101.1 ps
      - 2.6 ps
    * - ASAP7 FF
-     - +368.7 ps, +6.3 ps
+     - +371.8 ps, +6.3 ps
      - +611.9 ps, +67.4 ps
      - 2.7 ps
    * - IHP slow
@@ -516,14 +530,20 @@ gave at every corner:
      - 0.009 ns
 
 The stream link's slack is what your clock may spend as skew between the
-``clk`` pins of two neighbours: at least 67.4 ps of hold and 437 ps of
-setup on ASAP7, 0.286 ns and 3.61 ns on IHP. The flat timing runs in the
-layout tool's timer, which in the pair added delay to gates whose inputs
-switch together, and reads setup inside the ASAP7 block below sign-off
-(+3.5 ps against +27.2 ps in run 027). On release 1.0's layout the same
-script in OpenSTA read the single block's own figure inside the pair (run
-023), so the pair itself cost no setup there. That reading was not
-repeated on release 1.1's layout.
+``clk`` pins of two neighbours. On ASAP7 the east neighbour's pin may lag
+by up to 66.9 ps and lead by up to 437 ps, the lower of the two timers in
+run 029 (OpenSTA read 66.9 ps of hold where the table gives 67.4 ps). On
+IHP it may lag by 0.286 ns and lead by 3.61 ns. The hold figure is the
+path into the east neighbour's own ``u_stream`` registers, which take its
+west pins straight.
+
+The views and the flat pair are timed with the inputs of a gate taken one
+by one, as sign-off's timer does. With the layout tool's default, its
+delay calculation adds a term where it takes two inputs of a gate to
+switch together, on gates that it draws by their names. At release
+1.1 that put it on more carry stages of the instance in the pair than of
+the block alone, and read setup inside the ASAP7 pair at +3.5 ps against
+sign-off's +27.2 ps (run 029).
 
 Scan
 ----

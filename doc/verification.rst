@@ -347,6 +347,103 @@ seen to fail once on a bad input.
        misspelt: the script failed on the missing table. ``/dev/null`` as a
        view: it failed on the missing time unit.
 
+Pin compatibility of the ASAP7 grades
+-------------------------------------
+
+The 1.4976 GHz grade of the ASAP7 block must fit the site of the 1.248 GHz
+block and abut it on either side, so its LEF view must match the
+committed ASAP7 view wherever the chip's placement and routing look.
+``make pin-compat`` compares the two views with ``scripts/pin_compat.py``:
+``views/asap7/sts_corr.lef`` is the reference and
+``views/asap7_1g5/sts_corr.lef`` the candidate. Set
+``PIN_COMPAT_REFERENCE`` and ``PIN_COMPAT_CANDIDATE`` to compare other
+views, for example those that ``make views`` writes under
+``build/checks/views/``.
+
+The check passes only when both views hold the macro ``sts_corr`` with the
+same database units, ``SIZE``, ``CLASS``, ``FOREIGN``, ``ORIGIN``,
+``SYMMETRY`` and ``SITE`` and the same obstructions, and when every signal
+pin (every pin whose ``USE`` is neither ``POWER`` nor ``GROUND``) is in
+both views with the same ``DIRECTION``, ``USE``, ``SHAPE`` and ports. A
+port is compared as its set of layer and rectangle pairs. Coordinates are
+read as decimal numbers and compared exactly in microns, so a change of
+one database unit fails.
+
+A supply pin may differ where the grid is strengthened. Every rectangle of
+the reference's pin must lie inside one rectangle of the candidate's pin
+of the same net on the same layer, so that each strap that your straps
+land on is still in place, possibly wider. A strap that the candidate
+splits into pieces fails this test even where the pieces cover it. For
+each supply net and layer the check prints the count and widths of the
+rectangles in both views, and every rectangle that was widened or added.
+Antenna statements are read but not compared.
+
+The check refuses a view that it cannot read completely: a statement that
+it does not know in a macro, pin, port or obstruction, a port shape other
+than a rectangle, a file without the macro and a macro without ``SIZE``.
+It prints its progress, then every difference on a line of its own
+(``pin compat: DIFF``), and ends with one verdict line, for example
+``pin compat: PASS, 392 signal pins and 2 supply pins compared``. It exits
+with 1 on a difference and with 2 on a view that it cannot read. Until
+the grade's view is built, ``make pin-compat`` fails on the missing
+candidate. ``make signoff`` does not run it.
+
+``make pin-compat-faults`` writes copies of the reference into
+``build/checks/pin_compat/faults/``, compares each with the reference and
+prints the first reason given for each. It passes only when every copy
+ends with its expected exit status and, where it is refused, when the
+first reason is the expected one. The track pitch of the moved pin is the
+``PITCH`` of its layer in the kit's technology LEF
+(``PIN_COMPAT_TECH_LEF``), 0.048 um on M5, which is also the pitch of the
+flow's M5 and M4 tracks. The target fails when that file can't be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Copy
+     - Change
+     - Expected outcome
+   * - ``self``
+     - none
+     - pass
+   * - ``moved``
+     - ``clk`` moved east by one M5 track
+     - refused, shape moved by 0.048 um
+   * - ``layer``
+     - ``west_pol`` on M5 in place of M4
+     - refused, layer
+   * - ``direction``
+     - ``res_valid`` made an input
+     - refused, ``DIRECTION``
+   * - ``removed``
+     - ``east_blk`` left out
+     - refused, pin only in the reference
+   * - ``size``
+     - outline one M5 track wider
+     - refused, ``SIZE``
+   * - ``strap``
+     - one ``VDD`` strap on M6 left out
+     - refused, strap in no candidate rectangle
+   * - ``strengthened``
+     - one ``VSS`` strap widened from 0.288 to 0.352 um, and a ``VDD``
+       strap added halfway between two
+     - pass, with both changes listed
+   * - ``statement``
+     - an unknown statement in the port of ``clk``
+     - unreadable
+   * - ``nosize``
+     - ``SIZE`` left out
+     - unreadable
+
+The committed ASAP7 view passed against itself, the IHP view failed
+against it with 431 differences (outline, obstructions, every signal pin
+and every supply strap), and every copy above gave its expected outcome.
+With ``DIRECTION`` left out of the comparison in a scratch copy of the
+check, ``make pin-compat-faults`` failed on the ``direction`` copy. The
+view of the 1.4976 GHz grade has not been compared, because it has not
+been built.
+
 Readings of the specification
 -----------------------------
 

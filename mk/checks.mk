@@ -7,11 +7,10 @@ CHECK_THREADS ?= 4
 # LAYOUT_SESSION, a command that takes the thread count, then a script
 require_simulator = $(if $(strip $(SIMULATOR)),,$(error no simulator command: the tool setup in tools/ must set SIMULATOR))
 
-# Latest netlist of each kit's layout, and the chains stitched into it
-LAYOUT_NETLIST_asap7 ?= $(firstword $(wildcard $(BUILD)/asap7/6_2_final.v) $(BUILD)/asap7/3_2_scan_stitch.v)
-LAYOUT_NETLIST_ihp ?= $(firstword $(wildcard $(BUILD)/ihp/6_2_final.v) $(BUILD)/ihp/3_2_scan_stitch.v)
-CHAIN_FILE_asap7 ?= $(BUILD)/asap7/scan_chains.txt
-CHAIN_FILE_ihp ?= $(BUILD)/ihp/scan_chains.txt
+# Latest netlist of each level's layout, and the chains stitched into it
+$(foreach level,$(LEVELS),$(eval LAYOUT_NETLIST_$(level) ?= \
+  $$(firstword $$(wildcard $(BUILD)/$(level)/6_2_final.v) $(BUILD)/$(level)/3_2_scan_stitch.v)))
+$(foreach level,$(LEVELS),$(eval CHAIN_FILE_$(level) ?= $(BUILD)/$(level)/scan_chains.txt))
 
 .PHONY: checks scan-shift reset-xcheck reset-xcheck-layout bench-sim enable-faults
 checks: scan-shift reset-xcheck bench-sim enable-faults
@@ -21,17 +20,21 @@ checks: scan-shift reset-xcheck bench-sim enable-faults
 ASAP7_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 IHP_CELL_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-$(CHECKS)/cells/asap7.f: mk/checks.mk
-	@mkdir -p $(CHECKS)/cells/asap7
-	@rm -f $@.new
+# Each ASAP7 level writes its own list and copies, so that steps of two levels can run side by side.
+define asap7_cell_rules
+$(CHECKS)/cells/$(1).f: mk/checks.mk
+	@mkdir -p $(CHECKS)/cells/$(1)
+	@rm -f $$@.new
 	@for vt in L R SL; do \
 	  for model in $(ASAP7_CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v $(ASAP7_CELL_MODELS)/empty.v; do \
-	    copy=$(CHECKS)/cells/asap7/$$(basename $$model .v)_$$vt.v; \
-	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$vt/g" $$model >$$copy || exit 1; \
-	    echo $(abspath $(CHECKS))/cells/asap7/$$(basename $$copy) >>$@.new; \
+	    copy=$(CHECKS)/cells/$(1)/$$$$(basename $$$$model .v)_$$$$vt.v; \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$$$vt/g" $$$$model >$$$$copy || exit 1; \
+	    echo $(abspath $(CHECKS))/cells/$(1)/$$$$(basename $$$$copy) >>$$@.new; \
 	  done; \
 	done
-	@mv $@.new $@
+	@mv $$@.new $$@
+endef
+$(foreach level,$(LEVELS),$(if $(filter asap7,$(KIT_$(level))),$(eval $(call asap7_cell_rules,$(level)))))
 
 $(CHECKS)/cells/ihp.f: mk/checks.mk
 	@mkdir -p $(CHECKS)/cells
@@ -41,7 +44,7 @@ $(CHECKS)/cells/ihp.f: mk/checks.mk
 	done >$@
 
 # Scan shift through every chain of the layout's netlist
-scan-shift: $(addprefix scan-shift-,$(KITS))
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
 define scan_shift_rules
 scan-shift-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -49,11 +52,11 @@ scan-shift-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/cells/$(1).f $(CHECKS)/scan_shift/$(1)
 .PHONY: scan-shift-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call scan_shift_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
 
-# Four-state reset on the RTL and the synthesized netlist of each kit
-reset-xcheck: $(foreach kit,$(KITS),reset-xcheck-$(kit)-rtl reset-xcheck-$(kit)-synth)
-reset-xcheck-layout: $(addprefix reset-xcheck-layout-,$(KITS))
+# Four-state reset on the RTL and the synthesized netlist of each level
+reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-$(level)-rtl reset-xcheck-$(level)-synth)
+reset-xcheck-layout: $(addprefix reset-xcheck-layout-,$(LEVELS))
 define reset_xcheck_rules
 reset-xcheck-$(1)-rtl: $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -71,10 +74,10 @@ reset-xcheck-layout-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/reset_xcheck/$(1)_layout $$(LAYOUT_NETLIST_$(1))
 .PHONY: reset-xcheck-$(1)-rtl reset-xcheck-$(1)-synth reset-xcheck-layout-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call reset_xcheck_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call reset_xcheck_rules,$(level))))
 
-# Testbench runs on the RTL of each kit in the four-state simulator
-bench-sim: $(addprefix bench-sim-,$(KITS))
+# Testbench runs on the RTL of each level in the four-state simulator
+bench-sim: $(addprefix bench-sim-,$(LEVELS))
 define bench_sim_rules
 bench-sim-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -82,10 +85,10 @@ bench-sim-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/bench_sim/$(1) designs/sts_corr_$(1).json
 .PHONY: bench-sim-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call bench_sim_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call bench_sim_rules,$(level))))
 
 # Each clock gate's enable held at 0 against the testbench, in the four-state simulator
-enable-faults: $(addprefix enable-faults-,$(KITS))
+enable-faults: $(addprefix enable-faults-,$(LEVELS))
 define enable_faults_rules
 enable-faults-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -93,26 +96,24 @@ enable-faults-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/enable_faults/$(1) designs/sts_corr_$(1).json $$(if $$(ENABLE_RUNS),--runs $$(ENABLE_RUNS))
 .PHONY: enable-faults-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call enable_faults_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call enable_faults_rules,$(level))))
 
-# Block views and the two-instance timing, from each kit's routed database
+# Block views and the two-instance timing, from each level's routed database
 VIEWS_DIR := $(CHECKS)/views
 PAIR_DIR := $(CHECKS)/pair
 VIEW_CORNERS_asap7 := ss tt ff
 VIEW_CORNERS_ihp := slow typ fast
-FINAL_DB_asap7 ?= $(BUILD)/asap7/6_2_final.odb
-FINAL_DB_ihp ?= $(BUILD)/ihp/6_2_final.odb
-FINAL_SPEF_asap7 ?= $(BUILD)/asap7/6_2_final.spef
-FINAL_SPEF_ihp ?= $(BUILD)/ihp/6_2_final.spef
-FINAL_NETLIST_asap7 ?= $(BUILD)/asap7/6_2_final.v
-FINAL_NETLIST_ihp ?= $(BUILD)/ihp/6_2_final.v
+VIEW_CORNERS_asap7_1g5 := $(VIEW_CORNERS_asap7)
+$(foreach level,$(LEVELS),$(eval FINAL_DB_$(level) ?= $(BUILD)/$(level)/6_2_final.odb))
+$(foreach level,$(LEVELS),$(eval FINAL_SPEF_$(level) ?= $(BUILD)/$(level)/6_2_final.spef))
+$(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) ?= $(BUILD)/$(level)/6_2_final.v))
 
 .PHONY: views views-commit pair
-views: $(addprefix views-,$(KITS))
-views-commit: $(addprefix views-commit-,$(KITS))
-pair: $(addprefix pair-,$(KITS))
+views: $(addprefix views-,$(LEVELS))
+views-commit: $(addprefix views-commit-,$(LEVELS))
+pair: $(addprefix pair-,$(LEVELS))
 
-# One layout session of script $(1) for kit $(2), logged to $(3), with the settings $(4)
+# One layout session of script $(1) for level $(2), logged to $(3), with the settings $(4)
 check_session = @mkdir -p $(dir $(3)) && KIT=$(2) $(4) \
   $(LAYOUT_SESSION) $(CHECK_THREADS) $(1) >$(3) 2>&1 \
   || { grep -E '^(VIEWS|PAIR)|ERROR|Error' $(3) | tail -20; echo "failed, see $(3)"; exit 1; }
@@ -123,11 +124,12 @@ $(VIEWS_DIR)/$(1)/sts_corr.lef: $(FINAL_DB_$(1)) scripts/views.tcl
 	$$(call check_session,scripts/views.tcl,$(1),$(VIEWS_DIR)/$(1)/logs/lef.log,\
 	  VIEW=lef DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(VIEWS_DIR)/$(1))
 
-$(VIEWS_DIR)/$(1)/sts_corr_%.lib: $(FINAL_DB_$(1)) scripts/views.tcl pair/corners.tcl constraints/sts_corr_$(1)_func.sdc
+$(VIEWS_DIR)/$(1)/sts_corr_%.lib: $(FINAL_DB_$(1)) scripts/views.tcl pair/corners.tcl constraints/sts_corr_$(1)_func.sdc \
+    $(TIMER_SETTINGS)
 	@echo "$(1): Liberty view at $$*"
 	$$(call check_session,scripts/views.tcl,$(1),$(VIEWS_DIR)/$(1)/logs/$$*.log,\
 	  VIEW=$$* DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(VIEWS_DIR)/$(1) SDC_FILE=constraints/sts_corr_$(1)_func.sdc \
-	  SPEF_FILE=$(FINAL_SPEF_$(1)))
+	  SPEF_FILE=$(FINAL_SPEF_$(1)) TIMER_SETTINGS=$(TIMER_SETTINGS))
 
 views-$(1): $(VIEWS_DIR)/$(1)/sts_corr.lef $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib)
 .PHONY: views-$(1)
@@ -139,28 +141,29 @@ views-commit-$(1): views-$(1)
 .PHONY: views-commit-$(1)
 
 $(PAIR_DIR)/$(1)/slack_flat_%.txt: $(FINAL_DB_$(1)) scripts/pair_compare.tcl pair/sts_corr_pair.v pair/sts_corr_pair_$(1).sdc \
-    pair/sts_corr_pair_$(1)_inside.sdc pair/corners.tcl
+    pair/sts_corr_pair_$(1)_inside.sdc pair/corners.tcl $(TIMER_SETTINGS)
 	@echo "$(1): flat timing of two instances at $$*"
 	$$(call check_session,scripts/pair_compare.tcl,$(1),$(PAIR_DIR)/$(1)/logs/flat_$$*.log,\
-	  MODE=flat CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) NETLIST_FILE=$(FINAL_NETLIST_$(1)) SPEF_FILE=$(FINAL_SPEF_$(1)))
+	  MODE=flat CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) NETLIST_FILE=$(FINAL_NETLIST_$(1)) SPEF_FILE=$(FINAL_SPEF_$(1)) \
+	  TIMER_SETTINGS=$(TIMER_SETTINGS))
 
 $(PAIR_DIR)/$(1)/slack_model_%.txt: $(VIEWS_DIR)/$(1)/sts_corr_%.lib scripts/pair_compare.tcl pair/sts_corr_pair.v \
-    pair/sts_corr_pair_$(1).sdc pair/corners.tcl
+    pair/sts_corr_pair_$(1).sdc pair/corners.tcl $(TIMER_SETTINGS)
 	@echo "$(1): timing of two instances from the Liberty view at $$*"
 	$$(call check_session,scripts/pair_compare.tcl,$(1),$(PAIR_DIR)/$(1)/logs/model_$$*.log,\
-	  MODE=model CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) VIEW_DIR=$(VIEWS_DIR)/$(1))
+	  MODE=model CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) TIMER_SETTINGS=$(TIMER_SETTINGS))
 
 pair-$(1): $(foreach corner,$(VIEW_CORNERS_$(1)),$(PAIR_DIR)/$(1)/slack_flat_$(corner).txt $(PAIR_DIR)/$(1)/slack_model_$(corner).txt)
 	@KIT=$(1) MODE=compare OUT_DIR=$(PAIR_DIR)/$(1) $(LAYOUT_SESSION) 1 scripts/pair_compare.tcl \
 	  >$(PAIR_DIR)/$(1)/logs/compare.log 2>&1; status=$$$$?; grep -E '^PAIR' $(PAIR_DIR)/$(1)/logs/compare.log; exit $$$$status
 .PHONY: pair-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call view_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
 
 # Scan enable paths in the shift mode on the routed layout, one session a corner
 SCAN_ENABLE_DIR := $(CHECKS)/scan_enable
 .PHONY: scan-enable
-scan-enable: $(addprefix scan-enable-,$(KITS))
+scan-enable: $(addprefix scan-enable-,$(LEVELS))
 define scan_enable_rules
 scan-enable-$(1): $(FINAL_DB_$(1)) scripts/scan_enable.tcl $(SHIFT_SDC_$(1))
 	@mkdir -p $(SCAN_ENABLE_DIR)
@@ -171,16 +174,16 @@ scan-enable-$(1): $(FINAL_DB_$(1)) scripts/scan_enable.tcl $(SHIFT_SDC_$(1))
 	done; exit $$$$failed
 .PHONY: scan-enable-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call scan_enable_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call scan_enable_rules,$(level))))
 
 # Placed cells after each layout step
 CELL_COUNT_DIR := $(CHECKS)/cell_count
 .PHONY: cell-count
-cell-count: $(addprefix cell-count-,$(KITS))
+cell-count: $(addprefix cell-count-,$(LEVELS))
 define cell_count_rules
 cell-count-$(1): $(FINAL_DB_$(1)) scripts/cell_count.tcl
 	@mkdir -p $(CELL_COUNT_DIR)
 	@tclsh scripts/cell_count.tcl $(1) $(BUILD)/$(1) $(CELL_COUNT_DIR)/$(1).csv | grep -v counting
 .PHONY: cell-count-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call cell_count_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call cell_count_rules,$(level))))

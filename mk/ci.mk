@@ -1,13 +1,14 @@
 # Continuous integration
 
 CI_DIR := build/ci
-CI_KITS := asap7 ihp
+CI_LEVELS := $(LEVELS)
 CI_FUNCTION_CHECKS := lock,design,bench,coverage,mutants
 CI_THREADS ?= 6
 CI_JOBS ?= 6
 
-# Every step of both kits, none of them a file
-CI_STEPS := $(foreach kit,$(CI_KITS),ci-function-$(kit) ci-bench-sim-$(kit) ci-enable-faults-$(kit) ci-place-$(kit) ci-equiv-$(kit) ci-early-$(kit) ci-floorplan-$(kit))
+# Every step of every level, none of them a file
+CI_STEPS := $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-bench-sim-$(level) ci-enable-faults-$(level) ci-place-$(level) ci-equiv-$(level) ci-early-$(level) ci-floorplan-$(level)) \
+  ci-pin-compat
 .SECONDARY: $(CI_STEPS)
 
 # Run one step into its log and record PASS or FAIL, so that make goes on with the others
@@ -22,7 +23,7 @@ define ci_step
 	if [ $$result = FAIL ]; then tail -n 25 $(CI_DIR)/logs/$@.log | sed 's/^/    /'; fi
 endef
 
-# Run every step, two kits side by side, then count them
+# Run every step, the levels side by side, then count them
 .PHONY: ci
 ci:
 	@rm -rf $(CI_DIR)
@@ -45,7 +46,7 @@ ci-bench-sim-%:
 	$(call ci_step,$(MAKE) --no-print-directory bench-sim-$*)
 
 # Clock gate enables held at 0 against the testbench
-# It follows the four-state testbench step, because both write the kit's cell model list.
+# It follows the four-state testbench step, because both write the level's cell model list.
 ci-enable-faults-%: ci-bench-sim-%
 	$(call ci_step,$(MAKE) --no-print-directory enable-faults-$*)
 
@@ -64,3 +65,7 @@ ci-early-%: ci-place-%
 # Floorplan and scan targets on the placed design
 ci-floorplan-%: ci-place-%
 	$(call ci_step,KIT=$* DEF_FILE=$(BUILD)/$*/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$*/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+
+# Committed LEF views of the two ASAP7 grades, and the check on faulty copies
+ci-pin-compat:
+	$(call ci_step,$(MAKE) --no-print-directory pin-compat && $(MAKE) --no-print-directory pin-compat-faults)

@@ -6,16 +6,17 @@ HANDOFF_MODES := func shift
 # Clock slew at the block's clock pins at which the views' insertion delay is also read
 VIEW_CLOCK_SLEW_asap7 := 20
 VIEW_CLOCK_SLEW_ihp := 0.2
+VIEW_CLOCK_SLEW_asap7_1g5 := $(VIEW_CLOCK_SLEW_asap7)
 
 .PHONY: handoff handoff-sdc
-handoff: $(addprefix handoff-,$(KITS))
-handoff-sdc: $(foreach kit,$(KITS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(kit)/sts_corr_$(mode).sdc))
+handoff: $(addprefix handoff-,$(LEVELS))
+handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(level)/sts_corr_$(mode).sdc))
 
-# Stand-alone constraints of kit $(1) in mode $(2), written by a timing session on the routed layout, with the
+# Stand-alone constraints of level $(1) in mode $(2), written by a timing session on the routed layout, with the
 # session's own dump of the constraints that it held beside them
 define handoff_sdc_rules
 $(HANDOFF_CHECK_DIR)/$(1)/sts_corr_$(2).sdc: $(FINAL_DB_$(1)) $(FINAL_SPEF_$(1)) scripts/handoff_sdc.tcl \
-    constraints/sts_corr_$(1)_$(2).sdc flow/$(1).tcl flow/design.tcl
+    constraints/sts_corr_$(1)_$(2).sdc $$(SETTINGS_$(1)) flow/design.tcl
 	@echo "$(1): stand-alone constraints of the $(2) mode"
 	@mkdir -p $(HANDOFF_CHECK_DIR)/$(1)/logs
 	@KIT=$(1) SDC_FILE=constraints/sts_corr_$(1)_$(2).sdc OUT_FILE=$$@.part DUMP_FILE=$(HANDOFF_CHECK_DIR)/$(1)/dump_$(2).sdc \
@@ -24,9 +25,9 @@ $(HANDOFF_CHECK_DIR)/$(1)/sts_corr_$(2).sdc: $(FINAL_DB_$(1)) $(FINAL_SPEF_$(1))
 	  || { grep -E '^HANDOFF' $(HANDOFF_CHECK_DIR)/$(1)/logs/sdc_$(2).log; exit 1; }
 	@mv $$@.part $$@
 endef
-$(foreach kit,$(KITS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(kit),$(mode)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
-# Timing netlist of kit $(1) without filler, tap and end cap cells, and the physical netlist with them
+# Timing netlist of level $(1) without filler, tap and end cap cells, and the physical netlist with them
 define handoff_netlist_rules
 $(HANDOFF_CHECK_DIR)/$(1)/sts_corr.v: $(FINAL_DB_$(1)) scripts/handoff_netlist.tcl
 	@echo "$(1): hand-off netlists"
@@ -36,14 +37,14 @@ $(HANDOFF_CHECK_DIR)/$(1)/sts_corr.v: $(FINAL_DB_$(1)) scripts/handoff_netlist.t
 	  || { grep -E '^HANDOFF|ERROR|Error' $(HANDOFF_CHECK_DIR)/$(1)/logs/netlist.log; rm -f $$@; exit 1; }
 	@grep -E '^HANDOFF NETLIST' $(HANDOFF_CHECK_DIR)/$(1)/logs/netlist.log | sed 's/^HANDOFF NETLIST: /$(1): /'
 endef
-$(foreach kit,$(KITS),$(eval $(call handoff_netlist_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_netlist_rules,$(level))))
 
-# Read one mode's hand-off constraints of kit $(1) in a fresh timing session, from the hand-off folder alone
+# Read one mode's hand-off constraints of level $(1) in a fresh timing session, from the hand-off folder alone
 handoff_read = KIT=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sts_corr_$(2).sdc \
   DUMP_FILE=$(HANDOFF_CHECK_DIR)/$(1)/dump_$(2).sdc OUT_DUMP=$(HANDOFF_CHECK_DIR)/$(1)/read_$(2).sdc \
   sta -no_init -exit scripts/handoff_read.tcl >$(HANDOFF_CHECK_DIR)/$(1)/logs/read_$(2).log 2>&1
 
-# GDS, LEF, Liberty at every corner, timing and physical netlists, SPEF and the stand-alone constraints of kit $(1),
+# GDS, LEF, Liberty at every corner, timing and physical netlists, SPEF and the stand-alone constraints of level $(1),
 # in one folder, each mode's constraints then read from that folder alone
 define handoff_rules
 handoff-$(1): $(BUILD)/$(1)/final.gds views-$(1) $(HANDOFF_CHECK_DIR)/$(1)/sts_corr.v \
@@ -67,19 +68,19 @@ handoff-$(1): $(BUILD)/$(1)/final.gds views-$(1) $(HANDOFF_CHECK_DIR)/$(1)/sts_c
 	if [ $$$$failed = 0 ]; then echo "$(1): hand-off views in $(HANDOFF_DIR)/$(1)"; else echo "$(1): hand-off check failed"; exit 1; fi
 .PHONY: handoff-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call handoff_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Clock insertion delay that the hand-off Liberty gives at each corner, rising edge, at an ideal edge and at a slew of
 # 20 ps (ASAP7) or 0.2 ns (IHP) at the clock pin
 .PHONY: view-clock
-view-clock: $(addprefix view-clock-,$(KITS))
+view-clock: $(addprefix view-clock-,$(LEVELS))
 define view_clock_rules
 view-clock-$(1): views-$(1)
 	@python3 scripts/view_clock.py $(VIEW_CLOCK_SLEW_$(1)) \
 	  $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib)
 .PHONY: view-clock-$(1)
 endef
-$(foreach kit,$(KITS),$(eval $(call view_clock_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call view_clock_rules,$(level))))
 
 # The read check on faulty copies of IHP's functional-mode hand-off constraints, and on the physical netlist in
 # place of the timing one: each must fail, with its reason

@@ -26,12 +26,13 @@ define signoff_step
 	if [ $$result != PASS ]; then grep -E 'FAIL|OPEN|ERROR|Error' $(SIGNOFF_DIR)/logs/$@.log | tail -n 25 | sed 's/^/    /'; fi
 endef
 
-# Steps, in order: layouts, feed points, the command on each kit one at a time, then the project's own checks
+# Steps, in order: layouts, feed points, the command on each level one at a time, then the project's own checks
 SIGNOFF_STEPS := signoff-build \
-  $(foreach kit,$(KITS),signoff-sources-$(kit)) \
-  $(foreach kit,$(KITS),signoff-run-$(kit)) \
-  $(foreach kit,$(KITS),signoff-floorplan-$(kit) signoff-clocks-$(kit) signoff-scan-$(kit) signoff-reset-$(kit) \
-    signoff-bench-sim-$(kit) signoff-enable-faults-$(kit) signoff-pair-$(kit) signoff-scan-enable-$(kit) signoff-cells-$(kit))
+  $(foreach level,$(LEVELS),signoff-sources-$(level)) \
+  $(foreach level,$(LEVELS),signoff-run-$(level)) \
+  $(foreach level,$(LEVELS),signoff-floorplan-$(level) signoff-clocks-$(level) signoff-scan-$(level) signoff-reset-$(level) \
+    signoff-bench-sim-$(level) signoff-enable-faults-$(level) signoff-pair-$(level) signoff-scan-enable-$(level) signoff-cells-$(level)) \
+  signoff-pin-compat
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -45,13 +46,18 @@ signoff:
 	echo "$$passed of $(words $(SIGNOFF_STEPS)) steps passed"; \
 	if [ $$passed -eq $(words $(SIGNOFF_STEPS)) ]; then echo "signoff: signed off"; else echo "signoff: not signed off"; exit 1; fi
 
-# Both kits from the checkout to GDS and the block views, side by side
+# Every level from the checkout to GDS and the block views, side by side
 signoff-build:
 	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_LAYOUT_THREADS) gds views)
 
+# Built LEF views of the two ASAP7 grades
+signoff-pin-compat:
+	$(call signoff_step,$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=$(CHECKS)/views/asap7/sts_corr.lef \
+	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5/sts_corr.lef pin-compat)
+
 # Supply feed points where the chip's straps cross the block's top straps
 # The file is generated from the routed grid and committed; a change to it shows in the checkout.
-power-sources: $(addprefix power-sources-,$(KITS))
+power-sources: $(addprefix power-sources-,$(LEVELS))
 define sources_rules
 power-sources-$(1): $(BUILD)/$(1)/6_2_final.odb scripts/power_sources.py
 	python3 scripts/power_sources.py $(1) $(BUILD)/$(1)/6_2_final.def signoff/sts_corr_$(1).power.toml
@@ -60,10 +66,10 @@ power-sources-$(1): $(BUILD)/$(1)/6_2_final.odb scripts/power_sources.py
 signoff-sources-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory power-sources-$(1) && git diff --exit-code signoff/sts_corr_$(1).power.toml)
 endef
-$(foreach kit,$(KITS),$(eval $(call sources_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call sources_rules,$(level))))
 
-# The sign-off command on each kit, then the project's own checks of that kit
-define signoff_kit_rules
+# The sign-off command on each level, then the project's own checks of that level
+define signoff_level_rules
 signoff-run-$(1):
 	$$(call signoff_step,signoff run signoff/sts_corr_$(1).toml -j $(SIGNOFF_THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release))
 
@@ -95,50 +101,61 @@ signoff-scan-enable-$(1):
 signoff-cells-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory cell-count-$(1) && cat $(CELL_COUNT_DIR)/$(1).csv)
 endef
-$(foreach kit,$(KITS),$(eval $(call signoff_kit_rules,$(kit))))
+$(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
 
-# Power on the handset's own rate (a pulse every five cycles), from the bench's handset run
+# Power on the handset's own rate (a pulse every five cycles), from the bench's handset run, on each ASAP7 level
 # Sign-off measures the workload run; this copy of the configuration names the handset run for the power check alone.
+ASAP7_LEVELS := $(foreach level,$(LEVELS),$(if $(filter asap7,$(KIT_$(level))),$(level)))
 POWER_HANDSET_DIR := $(BUILD)/power_handset
 .PHONY: power-handset
-power-handset: $(BUILD)/asap7/6_2_final.odb
+power-handset: $(addprefix power-handset-,$(ASAP7_LEVELS))
+define power_handset_rules
+power-handset-$(1): $(BUILD)/$(1)/6_2_final.odb
 	@mkdir -p $(POWER_HANDSET_DIR)
-	@cp signoff/sts_corr_asap7.toml $(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml
-	@printf '\n[power]\nworkload = "test=handset,pclk_ns=4.0"\n' >>$(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml
-	@signoff run $(POWER_HANDSET_DIR)/sts_corr_asap7_handset.toml --only power -j 4 --out $(POWER_HANDSET_DIR)/asap7 \
-	  >$(POWER_HANDSET_DIR)/asap7.log 2>&1; \
-	line=$$(grep -E '^(PASS|FAIL|OPEN) +power ' $(POWER_HANDSET_DIR)/asap7.log); \
-	figures=$$(python3 -c "import json; f = json.load(open('$(POWER_HANDSET_DIR)/asap7/report.json'))['figures']; \
+	@cp signoff/sts_corr_$(1).toml $(POWER_HANDSET_DIR)/sts_corr_$(1)_handset.toml
+	@printf '\n[power]\nworkload = "test=handset,pclk_ns=4.0"\n' >>$(POWER_HANDSET_DIR)/sts_corr_$(1)_handset.toml
+	@signoff run $(POWER_HANDSET_DIR)/sts_corr_$(1)_handset.toml --only power -j 4 --out $(POWER_HANDSET_DIR)/$(1) \
+	  >$(POWER_HANDSET_DIR)/$(1).log 2>&1; \
+	line=$$$$(grep -E '^(PASS|FAIL|OPEN) +power ' $(POWER_HANDSET_DIR)/$(1).log); \
+	figures=$$$$(python3 -c "import json; f = json.load(open('$(POWER_HANDSET_DIR)/$(1)/report.json'))['figures']; \
 	  v = lambda k: f[k]['value'] if isinstance(f[k], dict) else f[k]; \
 	  print('%.2f mW (registers %.2f, clock tree %.2f, logic %.2f, leakage %.3f), workload %.0f ns' % tuple(v(k) for k in \
 	  ('power_mw', 'sequential_power_mw', 'clock_power_mw', 'combinational_power_mw', 'leakage_power_mw', 'workload_ns')))" 2>/dev/null); \
-	echo "power handset: asap7 $${figures:-none}: $$line"; \
-	case "$$line" in PASS*) test -n "$$figures" ;; *) exit 1 ;; esac
+	echo "power handset: $(1) $$$${figures:-none}: $$$$line"; \
+	case "$$$$line" in PASS*) test -n "$$$$figures" ;; *) exit 1 ;; esac
+.PHONY: power-handset-$(1)
+endef
+$(foreach level,$(ASAP7_LEVELS),$(eval $(call power_handset_rules,$(level))))
 
-# IR drop of each instance of a four-instance ASAP7 row
+# IR drop of each instance of a four-instance row, on each ASAP7 level
 # The instance pitch is not a multiple of the chip's M7 strap pitch, so instance k meets the straps shifted by
 # -k times the die width, modulo that pitch; each shift gets its feed points and a drop analysis of its own.
 IR_ROW_DIR := $(BUILD)/ir_row
 IR_ROW_INSTANCES := 1 2 3
 .PHONY: ir-row
-ir-row: $(BUILD)/asap7/6_2_final.odb scripts/power_sources.py
-	@mkdir -p $(IR_ROW_DIR)
-	@width=$$(awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(BUILD)/asap7/6_2_final.def); \
+ir-row: $(addprefix ir-row-,$(ASAP7_LEVELS))
+define ir_row_rules
+ir-row-$(1): $(BUILD)/$(1)/6_2_final.odb scripts/power_sources.py
+	@mkdir -p $(IR_ROW_DIR)/$(1)
+	@width=$$$$(awk '/^DIEAREA/ {print $$$$7 / 1000; exit}' $(BUILD)/$(1)/6_2_final.def); \
 	for k in $(IR_ROW_INSTANCES); do \
-	  shift=$$(python3 -c "print(round((-$$k * $$width) % 21.6, 3))"); \
-	  python3 scripts/power_sources.py asap7 $(BUILD)/asap7/6_2_final.def $(IR_ROW_DIR)/instance$$k.power.toml $$shift \
+	  shift=$$$$(python3 -c "print(round((-$$$$k * $$$$width) % 21.6, 3))"); \
+	  python3 scripts/power_sources.py $(1) $(BUILD)/$(1)/6_2_final.def $(IR_ROW_DIR)/$(1)/instance$$$$k.power.toml $$$$shift \
 	    >/dev/null || exit 1; \
-	  sed "s|signoff/sts_corr_asap7.power.toml|$(IR_ROW_DIR)/instance$$k.power.toml|" signoff/sts_corr_asap7.toml \
-	    >$(IR_ROW_DIR)/sts_corr_asap7_instance$$k.toml || exit 1; \
-	  grep -q instance$$k.power.toml $(IR_ROW_DIR)/sts_corr_asap7_instance$$k.toml || exit 1; \
+	  sed "s|signoff/sts_corr_$(1).power.toml|$(IR_ROW_DIR)/$(1)/instance$$$$k.power.toml|" signoff/sts_corr_$(1).toml \
+	    >$(IR_ROW_DIR)/$(1)/sts_corr_$(1)_instance$$$$k.toml || exit 1; \
+	  grep -q instance$$$$k.power.toml $(IR_ROW_DIR)/$(1)/sts_corr_$(1)_instance$$$$k.toml || exit 1; \
 	done; \
 	for k in $(IR_ROW_INSTANCES); do \
-	  signoff run $(IR_ROW_DIR)/sts_corr_asap7_instance$$k.toml --only ir -j 4 --out $(IR_ROW_DIR)/instance$$k \
-	    >$(IR_ROW_DIR)/instance$$k.log 2>&1 & \
+	  signoff run $(IR_ROW_DIR)/$(1)/sts_corr_$(1)_instance$$$$k.toml --only ir -j 4 --out $(IR_ROW_DIR)/$(1)/instance$$$$k \
+	    >$(IR_ROW_DIR)/$(1)/instance$$$$k.log 2>&1 & \
 	done; wait; failed=0; \
 	for k in $(IR_ROW_INSTANCES); do \
-	  line=$$(grep -E '^(PASS|FAIL|OPEN) +ir ' $(IR_ROW_DIR)/instance$$k.log); \
-	  drop=$$(python3 -c "import json; print('%.2f%%' % json.load(open('$(IR_ROW_DIR)/instance$$k/report.json'))['figures']['ir_drop_pct'])" 2>/dev/null); \
-	  echo "ir row: instance $$k, straps shifted $$(sed -n 's/^# The chip.s straps are shifted by //p' $(IR_ROW_DIR)/instance$$k.power.toml), drop $${drop:-none}: $$line"; \
-	  case "$$line" in PASS*) ;; *) failed=1 ;; esac; \
-	done; exit $$failed
+	  line=$$$$(grep -E '^(PASS|FAIL|OPEN) +ir ' $(IR_ROW_DIR)/$(1)/instance$$$$k.log); \
+	  drop=$$$$(python3 -c "import json; print('%.2f%%' % json.load(open('$(IR_ROW_DIR)/$(1)/instance$$$$k/report.json'))['figures']['ir_drop_pct'])" 2>/dev/null); \
+	  echo "ir row: $(1) instance $$$$k, straps shifted $$$$(sed -n 's/^# The chip.s straps are shifted by //p' $(IR_ROW_DIR)/$(1)/instance$$$$k.power.toml), drop $$$${drop:-none}: $$$$line"; \
+	  case "$$$$line" in PASS*) ;; *) failed=1 ;; esac; \
+	done; exit $$$$failed
+.PHONY: ir-row-$(1)
+endef
+$(foreach level,$(ASAP7_LEVELS),$(eval $(call ir_row_rules,$(level))))

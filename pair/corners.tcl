@@ -2,7 +2,7 @@
 
 # Liberty of each corner, slowest first
 set view_corners {}
-switch $kit {
+switch $platform {
   asap7 {
     foreach {corner tag} {ss SS tt TT ff FF} {
       set files {}
@@ -20,9 +20,9 @@ switch $kit {
     }
   }
   default {
-    error "no view corners for kit $kit"
+    error "no view corners for kit $platform"
   }
 }
 
 # Agreement of port slack between the views and flat timing, in the library time unit
-set view_tolerance [dict get {asap7 10.0 ihp 0.080} $kit]
+set view_tolerance [dict get {asap7 10.0 ihp 0.080} $platform]

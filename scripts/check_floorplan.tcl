@@ -199,7 +199,7 @@ try {
   # Utilization: placed cells, taps included, over the core
   # The tree and repair still add cells, so the placed figure may lie below 58% by up to the plan's growth
   # (24% on ASAP7, 20% on IHP), and never above it.
-  set growth [dict get {asap7 1.24 ihp 1.20} $kit]
+  set growth [dict get {asap7 1.24 ihp 1.20} $platform]
   set target 58.0
   set area 0.0
   set unplaced {}
@@ -219,7 +219,7 @@ try {
 
   # SLVT share on ASAP7: at most a quarter of the logic cells
   # Taps, fill and decap carry no signal pin and are left out of the count.
-  if {$kit eq "asap7"} {
+  if {$platform eq "asap7"} {
     set logic_cells 0
     set slvt_cells 0
     set slvt_area 0.0

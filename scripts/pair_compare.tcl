@@ -62,6 +62,12 @@ switch $mode {
       }
       report_parasitic_annotation
     }
+
+    # Apply the timer settings of the tool setup, where it gives any
+    if {$::env(TIMER_SETTINGS) ne ""} {
+      source $::env(TIMER_SETTINGS)
+      progress "timer settings from $::env(TIMER_SETTINGS)"
+    }
     report_checks -path_delay min_max -group_path_count 1 -digits 4
 
     # Take the worst setup and hold slack at each port and on the stream link
@@ -123,8 +129,8 @@ switch $mode {
       resets {rst_n_* preset_n_*}
       scan {scan_*}
     }
-    set unit [dict get {asap7 ps ihp ns} $kit]
-    set digits [dict get {asap7 1 ihp 3} $kit]
+    set unit [dict get {asap7 ps ihp ns} $platform]
+    set digits [dict get {asap7 1 ihp 3} $platform]
     set heading [format "%-6s %-8s %-5s %10s %10s %10s %6s" corner group check flat model largest agree]
     set table [open $out_dir/compare.txt w]
     puts $table $heading

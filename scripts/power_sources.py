@@ -10,6 +10,7 @@ KITS = {
     "asap7": {"layer": "M6", "chip_layer": "M7", "pitch": 21.6},
     "ihp": {"layer": "TopMetal1", "chip_layer": "TopMetal2", "pitch": 151.2},
 }
+KITS["asap7_1g5"] = KITS["asap7"]
 NETS = ("VDD", "VSS")
 
 
@@ -65,7 +66,7 @@ def feed_points(straps, origin, pitch, phase):
 
 def main():
     if len(sys.argv) not in (4, 5) or sys.argv[1] not in KITS:
-        print("usage: power_sources.py asap7|ihp DEF_FILE OUT_FILE [SHIFT_UM]")
+        print("usage: power_sources.py asap7|ihp|asap7_1g5 DEF_FILE OUT_FILE [SHIFT_UM]")
         sys.exit(2)
     kit, def_file, out_file = sys.argv[1:4]
     shift = float(sys.argv[4]) if len(sys.argv) == 5 else 0.0

@@ -30,6 +30,13 @@ if {[catch {
   set ends [get_fanout -from $port -endpoints_only -only_cells]
   puts "scan enable: reaches [llength $ends] registers and clock gates"
 
+  # List the cells on the pin's own net
+  set loads {}
+  foreach iterm [[[[ord::get_db_block] findBTerm scan_en] getNet] getITerms] {
+    lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] ([[[$iterm getInst] getMaster] getName])"
+  }
+  puts "scan enable: the pin's net drives [llength $loads] pins: [join $loads {, }]"
+
   # Report the worst setup and hold paths from scan_en
   foreach delay {max min} check {setup hold} {
     set paths [find_timing_paths -from $port -path_delay $delay -group_path_count 1 -sort_by_slack]

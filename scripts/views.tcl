@@ -55,6 +55,12 @@ switch $view {
     set skip_driving_cell 1
     read_sdc $::env(SDC_FILE)
     read_spef $::env(SPEF_FILE)
+
+    # Apply the timer settings of the tool setup, where it gives any
+    if {$::env(TIMER_SETTINGS) ne ""} {
+      source $::env(TIMER_SETTINGS)
+      progress "timer settings from $::env(TIMER_SETTINGS)"
+    }
     report_checks -path_delay min_max -group_path_count 1 -digits 3
     write_timing_model -library_name ${top}_${kit}_$view -cell_name $top $out_dir/${top}_$view.lib
     mark $out_dir/${top}_$view.lib "/*" " */" "$top, $kit, Liberty at the $view corner"
