@@ -1,5 +1,7 @@
 # ASAP7 settings
 
+set platform asap7
+
 # kit views
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
@@ -98,9 +100,14 @@ set place_dont_use {
 set density_margin 0.08
 
 # repair
+# scan_en takes this buffer at its pin and in front of the flops at the root of its tree. The enable has a shift
+# period to settle and only its hold is close, so a small RVT buffer serves.
+set enable_buffer BUFx2_ASAP7_75t_R
 # SLVT is freed only for a second setup pass, where LVT and RVT leave the clock missed.
 set fast_vt_cells {*_ASAP7_75t_SL}
 set fast_vt_limit 0.25
+set fast_vt_repair 0
+set setup_margin 0
 # library time unit is the picosecond
 set setup_target -40
 

@@ -10,7 +10,7 @@ report_timing_figures 4_3_before_repair
 
 # Repair slew and load, then setup and hold at both corners
 repair_design
-repair_timing -setup -setup_margin 0
+repair_setup
 repair_hold
 
 # Legalize and check

@@ -38,15 +38,22 @@ proc read_views {} {
 
 # Read the constraints; a warning of the reader is an error
 proc read_constraints {} {
+  source $::rc_script
+  if {[info exists ::clock_wire_layer]} {
+    set_wire_rc -clock -layer $::clock_wire_layer
+  }
+
+  # Estimate the wires before the port budgets pick their reference register
+  # The constraints count port delays from the register nearest the mean clock arrival, chosen when they are read.
+  # Chosen without wires, it was another register than sign-off picks on extracted wires, and port slack differed by
+  # up to 20 ps.
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    estimate_parasitics -placement
+  }
   tee -variable sdc_log [list read_sdc $::sdc_file]
   set warnings [regexp -all -line -inline {^.*(?:WARNING|Warning).*$} $sdc_log]
   if {[llength $warnings] > 0} {
     error "constraints $::sdc_file: [llength $warnings] warnings while reading:\n[join $warnings \n]"
-  }
-
-  source $::rc_script
-  if {[info exists ::clock_wire_layer]} {
-    set_wire_rc -clock -layer $::clock_wire_layer
   }
   set_dont_use $::place_dont_use
   if {[llength $::fast_vt_cells] > 0} {
@@ -251,6 +258,19 @@ proc report_routed_timing {name} {
   extract_parasitics -ext_model_file $::rcx_rules -for_timing
   report_timing_figures $name extracted
   write_figures $name
+}
+
+# Repair setup to the settings' margin, with the fastest threshold freed for this step where the settings allow it
+proc repair_setup {} {
+  set free [expr {$::fast_vt_repair && [llength $::fast_vt_cells] > 0}]
+  if {$free} {
+    unset_dont_use $::fast_vt_cells
+    set_dont_use $::place_dont_use
+  }
+  repair_timing -setup -setup_margin $::setup_margin
+  if {$free} {
+    set_dont_use $::fast_vt_cells
+  }
 }
 
 # Repair hold, with the kit's delay cells freed for this step alone

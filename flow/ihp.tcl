@@ -1,5 +1,7 @@
 # IHP SG13G2 settings
 
+set platform ihp
+
 # kit views
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $platform_dir/lef/sg13g2_tech.lef
@@ -82,8 +84,13 @@ set place_dont_use {
 set density_margin 0.08
 
 # repair
+# scan_en keeps its pin's net as the root of its tree, because its shift-mode hold has 0.13 ns to spare at the
+# fast corner.
+set enable_buffer {}
 set fast_vt_cells {}
 set fast_vt_limit 0.0
+set fast_vt_repair 0
+set setup_margin 0
 # library time unit is the nanosecond
 set setup_target -0.27
 

@@ -11,9 +11,15 @@ define_pdn_grid -name core -voltage_domains CORE -pins $grid_pin_layer -starts_w
 foreach layer $rail_layers {
   add_pdn_stripe -grid core -layer $layer -width $rail_width -followpins
 }
+set pitches {}
 foreach {layer strap} $straps {
+  set pitch $strap_pitch
+  if {[dict exists $strap pitch]} {
+    set pitch [dict get $strap pitch]
+  }
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
-    -spacing [dict get $strap spacing] -pitch $strap_pitch -offset [dict get $strap offset]
+    -spacing [dict get $strap spacing] -pitch $pitch -offset [dict get $strap offset]
+  lappend pitches "$layer every $pitch um"
 }
 foreach pair $grid_connects {
   add_pdn_connect -grid core -layers $pair
@@ -26,7 +32,7 @@ if {[file exists $build_dir/reports/2_3_pdn.failed_vias]} {
 }
 check_supply_pins
 check_grid -floorplanning
-progress "straps at a pitch of $strap_pitch um, supply pins on $grid_pin_layer"
+progress "straps on [join $pitches {, }], supply pins on $grid_pin_layer"
 
 run_hook pdn
 save_stage 2_3_pdn

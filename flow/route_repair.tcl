@@ -9,7 +9,7 @@ estimate_parasitics -global_routing
 # Repair slew, load, setup and hold on the routed wires
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0
+repair_setup
 repair_hold
 
 # Legalize the new cells and route their nets
