@@ -56,5 +56,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7,028_drc_seeds,8b865b2,drc,-,-,-,-,0,5658.4,34321,26 more DRC seeds on release 1.1's layout all passed; 117 of 120 windows covered; columns 0 and 9 of row 7 and column 8 of row 11 never drawn
 2026-12-23,asap7,029_pair_trace,9cda8a3+,pair,0.0237,-,0.0063,-,-,5658.4,34321,release 1.1's layout; the layout tool's term for gate inputs that switch together draws its gates by their names; turned off for the pair and the views; flat setup between registers +3.5 to +23.7 ps at SS; OpenSTA +23.8 ps; views rewritten
 2026-12-23,ihp,029_pair_trace,9cda8a3+,pair,0.366,-,0.070,-,-,858015,45835,release 1.1's layout; same timer setting; flat figures between registers unchanged and equal to OpenSTA's within 0.1 ps; views rewritten with changes up to 0.008 ns
-+2026-12-23,asap7,031_scan_enable_hold,9cda8a3+,signoff,0.0257,0,0.0057,0,-,5663.6,34371,scan_en buffered at its pin and its root flops behind a buffer of their own; worst scan_en hold at FF +1.1 to +21.8 ps; 664 hold cells against 577; sign-off --only slack electrical and --early passed; area and cells from the flow's final report
-+2026-12-23,ihp,031_scan_enable_hold,9cda8a3+,signoff,0.367,0,0.029,0,-,858015,45835,no enable buffer on IHP; rebuilt layout equals release 1.1; sign-off --only slack passed; a trial with sg13g2_buf_1 overflowed global route by one track
+2026-12-23,asap7,031_scan_enable_hold,9cda8a3+,signoff,0.0257,0,0.0057,0,-,5663.6,34371,scan_en buffered at its pin and its root flops behind a buffer of their own; worst scan_en hold at FF +1.1 to +21.8 ps; 664 hold cells against 577; sign-off --only slack electrical and --early passed; area and cells from the flow's final report
+2026-12-23,ihp,031_scan_enable_hold,9cda8a3+,signoff,0.367,0,0.029,0,-,858015,45835,no enable buffer on IHP; rebuilt layout equals release 1.1; sign-off --only slack passed; a trial with sg13g2_buf_1 overflowed global route by one track
+2026-12-23,asap7_1g5,030_grade_paths,3530ccb+,signoff,-0.0012,-0.0039,0.0058,0,-,-,35215,grade at 667.7 ps with the unchanged RTL; slack and ir only; setup misses at nine south sample inputs; SLVT 2.9%; ir passes with M6 straps at 5.4 um

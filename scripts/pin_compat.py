@@ -405,9 +405,15 @@ def main():
             shown_new = show(new) if new is not None else "not given"
         if old != new:
             differences.append(f"{field} {shown_old} in the reference, {shown_new} in the candidate")
+    # Threshold implant layers only tell which cell flavours the block holds, and no wire of the chip uses them,
+    # so their obstructions are listed without failing the check
     for label, own, other in (("reference", reference, candidate), ("candidate", candidate, reference)):
         for layer, words in sorted(own.obstructions - other.obstructions, key=str):
-            differences.append(f"OBS only in the {label}: LAYER {show(layer or ('none',))} {show(words)}")
+            text = f"OBS only in the {label}: LAYER {show(layer or ('none',))} {show(words)}"
+            if layer and re.fullmatch(r"S?LVT[NP]|RVT[NP]", str(layer[0] if isinstance(layer, tuple) else layer)):
+                print(f"pin compat: note, implant {text}", flush=True)
+            else:
+                differences.append(text)
     print(f"pin compat: macro statements and OBS compared ({counted(len(differences), 'difference')})", flush=True)
 
     # Compare the signal pins
