@@ -59,3 +59,5 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7,031_scan_enable_hold,9cda8a3+,signoff,0.0257,0,0.0057,0,-,5663.6,34371,scan_en buffered at its pin and its root flops behind a buffer of their own; worst scan_en hold at FF +1.1 to +21.8 ps; 664 hold cells against 577; sign-off --only slack electrical and --early passed; area and cells from the flow's final report
 2026-12-23,ihp,031_scan_enable_hold,9cda8a3+,signoff,0.367,0,0.029,0,-,858015,45835,no enable buffer on IHP; rebuilt layout equals release 1.1; sign-off --only slack passed; a trial with sg13g2_buf_1 overflowed global route by one track
 2026-12-23,asap7_1g5,030_grade_paths,3530ccb+,signoff,-0.0012,-0.0039,0.0058,0,-,-,35215,grade at 667.7 ps with the unchanged RTL; slack and ir only; setup misses at nine south sample inputs; SLVT 2.9%; ir passes with M6 straps at 5.4 um
+2026-12-23,asap7,032_grid,8b865b2,signoff,0.0272,0,0.0011,0,0,5658.4,34318,release 1.1's layout with the workload's current scaled by 1.25 (clk 640.8 ps and pclk 3.2 ns in scratch copies); ir drop 1.50% single and 1.70% 1.33% 1.48% for row instances 1 to 3; instance 1 fails 1.5%
+2026-12-23,asap7,032_grid,uncommitted,signoff,0.0165,0,0.0037,0,0,5704.0,34649,M6 straps at 5.4 um with M5 at 10.8 um; ir drop at 1.25 times the current 1.01% single and 0.99% 0.92% 1.00% for row instances 1 to 3; slack ir drc routing and grid checks alone; insertion 291 ps skew 29 ps port spread 11 ps at SS
