@@ -141,6 +141,12 @@ set hold_margin 5
 # 38 ps at the fast corner in at most the area of BUFx4, where buffers would take two or three in a row.
 set hold_cells {HB*_ASAP7_75t_R}
 
+# threshold swaps on the routed layout
+# The three flavors share each cell's footprint and pins, so the eco step may step a cell from RVT to LVT, and to
+# SLVT where the level frees SLVT for setup repair. Endpoints under the aim at the slow corner take them.
+set eco_vt_ladder {_ASAP7_75t_R _ASAP7_75t_L _ASAP7_75t_SL}
+set eco_setup_aim 0
+
 # routing
 set route_adjustments {M2-M6 0.25}
 # Detailed routing starts only when no slack on global routes lies below -2% of the period.

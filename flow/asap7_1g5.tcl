@@ -24,6 +24,12 @@ set fast_vt_repair 1
 # of sign-off's.
 set hold_margin 1
 
+# threshold swaps on the routed layout
+# After routing, the south sample inputs came 1.2 ps short at the slow corner, behind RVT delay cells whose hold
+# slack at the fast corner was 12 to 22 ps. The eco step steps cells on paths under 2 ps up a threshold, while hold at
+# both corners stays at 1 ps or more. The flow's extracted setup slack came within 0.1 ps of sign-off's.
+set eco_setup_aim 2
+
 # routing
 # Detailed routing starts only when no slack on global routes lies below -2% of the period.
 set route_slack_floor -13

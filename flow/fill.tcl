@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] common.tcl]
 
 set clock_tree_built 1
-load_stage 5_4_antenna
+load_stage 5_5_eco
 
 # Fill every gap in the rows
 filler_placement $fill_cells

@@ -118,6 +118,11 @@ set clock_cluster_size 8
 set hold_margin 0.03
 set hold_cells {}
 
+# threshold swaps on the routed layout
+# The kit's cells come in one threshold flavor, so the eco step keeps the layout as routed.
+set eco_vt_ladder {}
+set eco_setup_aim 0
+
 # routing
 # Metal2 carries most pin access, so the global router leaves half of it free. At two thirds the vertical
 # layers overflowed over the combiner.
