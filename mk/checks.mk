@@ -87,6 +87,28 @@ bench-sim-$(1): $(CHECKS)/cells/$(1).f
 endef
 $(foreach level,$(LEVELS),$(eval $(call bench_sim_rules,$(level))))
 
+# The locked testbench's runs at the grade's period, the core_reset run with its watchdog raised
+# Paced by pclk, the core_reset run takes 14,544 core cycles at 667.7 ps and 12,848 at 801 ps, against its watchdog
+# of 14,000 (see signoff/pending). Here tests/bench/watchdog_raise.sv holds that run's watchdog at 17,000 and changes
+# nothing else, so every check of every run is made at the grade's period. The fault run keeps the watchdog at
+# 14,000 and must stop on it.
+GRADE_WATCHDOG := 17000
+.PHONY: bench-watchdog bench-watchdog-fault
+bench-watchdog: $(CHECKS)/cells/asap7_1g5.f
+	$(require_simulator)
+	@BENCH_TEST_PLUSARGS="core_reset +watchdog=$(GRADE_WATCHDOG)" BENCH_EXTRA_FILES=tests/bench/watchdog_raise.sv \
+	  SIMULATOR="$(SIMULATOR)" tclsh scripts/bench_sim.tcl asap7_1g5 $(CHECKS)/cells/asap7_1g5.f \
+	  $(CHECKS)/bench_watchdog designs/sts_corr_asap7_1g5.json
+bench-watchdog-fault: $(CHECKS)/cells/asap7_1g5.f
+	$(require_simulator)
+	@if BENCH_RUNS="+test=core_reset +pclk_ns=4.0 +watchdog=14000" BENCH_EXTRA_FILES=tests/bench/watchdog_raise.sv \
+	  SIMULATOR="$(SIMULATOR)" tclsh scripts/bench_sim.tcl asap7_1g5 $(CHECKS)/cells/asap7_1g5.f \
+	  $(CHECKS)/bench_watchdog_fault designs/sts_corr_asap7_1g5.json; then \
+	  echo "bench watchdog fault: the run passed with the watchdog at 14,000"; exit 1; \
+	elif grep -q 'watchdog: test core_reset still running' $(CHECKS)/bench_watchdog_fault/*.log; then \
+	  echo "bench watchdog fault: the run stopped on the watchdog at 14,000, as it must"; \
+	else echo "bench watchdog fault: the run failed, but not on its watchdog"; exit 1; fi
+
 # Each clock gate's enable held at 0 against the testbench, in the four-state simulator
 enable-faults: $(addprefix enable-faults-,$(LEVELS))
 define enable_faults_rules

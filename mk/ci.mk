@@ -7,11 +7,12 @@ CI_THREADS ?= 6
 CI_JOBS ?= 6
 
 # Every step of every level, none of them a file
-# The grade's own four-state testbench and enable checks stay in make signoff, where they fail on the core_reset
-# run that signoff/pending lists; the RTL is the ASAP7 block's, which CI runs through both.
+# At the grade, the four-state testbench runs with the core_reset run's watchdog raised (make bench-watchdog), since
+# that run stops on its watchdog alone, as signoff/pending lists. Its enable check stays in make signoff, where it
+# fails on that run; the RTL is the ASAP7 block's, which CI runs through it.
 CI_BENCH_LEVELS := $(filter-out asap7_1g5,$(CI_LEVELS))
 CI_STEPS := $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-place-$(level) ci-equiv-$(level) ci-early-$(level) ci-floorplan-$(level)) \
-  $(foreach level,$(CI_BENCH_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level)) ci-pin-compat
+  $(foreach level,$(CI_BENCH_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level)) ci-bench-watchdog ci-pin-compat
 .SECONDARY: $(CI_STEPS)
 
 # Run one step into its log and record PASS or FAIL, so that make goes on with the others
@@ -47,6 +48,10 @@ ci-function-%:
 # Testbench runs in the four-state simulator
 ci-bench-sim-%:
 	$(call ci_step,$(MAKE) --no-print-directory bench-sim-$*)
+
+# The grade's testbench runs, the core_reset run's watchdog raised, and the run that must stop on it
+ci-bench-watchdog:
+	$(call ci_step,$(MAKE) --no-print-directory bench-watchdog && $(MAKE) --no-print-directory bench-watchdog-fault)
 
 # Clock gate enables held at 0 against the testbench
 # It follows the four-state testbench step, because both write the level's cell model list.

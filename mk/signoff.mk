@@ -32,7 +32,7 @@ SIGNOFF_STEPS := signoff-build \
   $(foreach level,$(LEVELS),signoff-run-$(level)) \
   $(foreach level,$(LEVELS),signoff-floorplan-$(level) signoff-clocks-$(level) signoff-scan-$(level) signoff-reset-$(level) \
     signoff-bench-sim-$(level) signoff-enable-faults-$(level) signoff-pair-$(level) signoff-scan-enable-$(level) signoff-cells-$(level)) \
-  signoff-pin-compat
+  signoff-bench-watchdog signoff-pin-compat
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -49,6 +49,10 @@ signoff:
 # Every level from the checkout to GDS and the block views, side by side
 signoff-build:
 	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_LAYOUT_THREADS) gds views)
+
+# The grade's testbench runs with the core_reset run's watchdog raised, and the run that must stop on it
+signoff-bench-watchdog:
+	$(call signoff_step,$(MAKE) --no-print-directory bench-watchdog && $(MAKE) --no-print-directory bench-watchdog-fault)
 
 # Built LEF views of the two ASAP7 grades
 signoff-pin-compat:

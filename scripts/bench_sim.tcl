@@ -31,6 +31,23 @@ close $input
 set bench [dict get $design bench]
 set period_ns [dict get [lindex [dict get $design clocks] 0] period_ns]
 set runs [dict get $bench plusargs]
+# BENCH_RUNS replaces the design's runs (each run's plusargs, runs separated by ';'), and BENCH_EXTRA_FILES adds files
+# after the bench's own
+if {[info exists ::env(BENCH_RUNS)] && [string trim $::env(BENCH_RUNS)] ne ""} {
+  set runs [lmap run [split $::env(BENCH_RUNS) ";"] {string trim $run}]
+}
+# BENCH_TEST_PLUSARGS adds plusargs to the runs of one test: the test's name, then the plusargs
+if {[info exists ::env(BENCH_TEST_PLUSARGS)] && [llength $::env(BENCH_TEST_PLUSARGS)] > 1} {
+  set test [lindex $::env(BENCH_TEST_PLUSARGS) 0]
+  set more [lrange $::env(BENCH_TEST_PLUSARGS) 1 end]
+  set runs [lmap run $runs {
+    expr {[lsearch -exact $run +test=$test] >= 0 ? [concat $run $more] : $run}
+  }]
+}
+set extra_files {}
+if {[info exists ::env(BENCH_EXTRA_FILES)]} {
+  set extra_files $::env(BENCH_EXTRA_FILES)
+}
 if {[llength $runs] == 0} {
   fail "$design_file lists no bench run"
 }
@@ -39,7 +56,7 @@ if {[llength $runs] == 0} {
 set list_file [file join $work_dir files.f]
 set output [open $list_file w]
 puts $output "-f [file normalize $model_list]"
-foreach file [concat [dict get $design files] [dict get $bench files]] {
+foreach file [concat [dict get $design files] [dict get $bench files] $extra_files] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
