@@ -110,12 +110,16 @@ bench-watchdog-fault: $(CHECKS)/cells/asap7_1g5.f
 	else echo "bench watchdog fault: the run failed, but not on its watchdog"; exit 1; fi
 
 # Each clock gate's enable held at 0 against the testbench, in the four-state simulator
+# At the grade the core_reset run takes its raised watchdog, as in bench-watchdog below, since with the locked one
+# it stops on the unchanged RTL too.
+ENABLE_OPTIONS_asap7_1g5 = --extra-file tests/bench/watchdog_raise.sv --test-plusargs "core_reset +watchdog=$(GRADE_WATCHDOG)"
 enable-faults: $(addprefix enable-faults-,$(LEVELS))
 define enable_faults_rules
 enable-faults-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
 	@SIMULATOR="$$(SIMULATOR)" python3 scripts/enable_faults.py $(CHECKS)/cells/$(1).f \
-	  $(CHECKS)/enable_faults/$(1) designs/sts_corr_$(1).json $$(if $$(ENABLE_RUNS),--runs $$(ENABLE_RUNS))
+	  $(CHECKS)/enable_faults/$(1) designs/sts_corr_$(1).json $$(if $$(ENABLE_RUNS),--runs $$(ENABLE_RUNS)) \
+	  $$(ENABLE_OPTIONS_$(1))
 .PHONY: enable-faults-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call enable_faults_rules,$(level))))
