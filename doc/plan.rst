@@ -565,6 +565,151 @@ leaves room for wire and for a clock gate's delay on the launch side. Flops
 are LVT, and SLVT is kept for the few paths that repair can't fix
 otherwise.
 
+Speed grade at 1.4976 GHz
+-------------------------
+
+The ASAP7 block has a second grade, sign-off level
+``sts_corr_asap7_1g5``, whose core clock runs at 667.7 ps, three times
+the 499.2 MHz chip rate, so that at one pulse per three cycles it takes
+a pulse on every chip. It is a drop-in for the 1.248 GHz block: the same
+RTL, top module and ``TAPS``, the same outline and signal pins, the same
+cycle behaviour at every port, the same ``pclk`` (4 ns) and scan shift
+clock (10 ns), and the same modes. Its settings are in
+``flow/asap7_1g5.tcl``, which sources the ASAP7 settings and changes only
+what the grade needs.
+
+.. list-table:: Budget of the grade against the 1.248 GHz block
+   :header-rows: 1
+
+   * - 
+     - 1.248 GHz
+     - 1.4976 GHz
+   * - Period, functional mode
+     - 801 ps
+     - 667.7 ps
+   * - Uncertainty, setup and hold
+     - 24 ps, 8 ps
+     - 24 ps, 8 ps
+   * - South input delay, time left inside
+     - 440 ps, 337 ps
+     - 440 ps, 204 ps
+   * - North output delay, time left inside
+     - 360 ps, 417 ps
+     - 360 ps, 284 ps
+   * - West input and east output delay
+     - 320 ps each
+     - 320 ps each
+   * - Logic and wire in one stage (after uncertainty, flop overhead, OCV)
+     - about 640 ps
+     - about 520 ps
+   * - Insertion, skew, port registers
+     - 350, 80, 30 ps
+     - 350, 80, 30 ps
+   * - Static IR drop, block share; SLVT share
+     - 1.5% per rail; 25%
+     - 1.5% per rail; 25%
+
+The port delays stay in absolute time, because the logic and wires
+outside the block are the chip's. Only the time inside the block shrinks,
+by the 133.3 ps of period.
+
+Paths. Release 1.1's routed layout had 1,631 endpoints under +134 ps of
+setup at SS, which would all fail at the grade with that netlist (run
+030). The worst were the group select and first-pulse mask into the
+accumulators (+27.2 ps, through an OR2 of fanout 16), the compressor's
+magnitude (+28.8 ps) and the clip (+44.4 ps). Synthesis takes the period
+from the level's constraints, so at 667.7 ps it maps the carry chains and
+compares for speed (32,351 cells against 31,865), and the same RTL placed
+at SS with every internal stage +15 ps or more after routing. No RTL
+change was needed, so the RTL stays as release 1.1 froze it. The binding
+paths became the 256 south sample inputs: an input cell and a hold delay
+cell between ``smp_data`` and ``u_input.samples``, whose registers sit on
+free leaves of the tree that the clock reaches 54 ps before the port
+budgets' reference register at SS and later than it at FF. Their hold
+fix at FF costs about 2.6 ps of setup at SS for each ps.
+
+.. list-table:: What each change did to the grade's worst setup at SS (sign-off)
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Change
+     - Setup
+     - Hold
+     - Run
+   * - Same RTL synthesized for 667.7 ps, LVT and RVT, no SLVT
+     - -4.8 ps
+     - +5.3 ps
+     - 030 (g1)
+   * - Setup repair aims at +15 ps and may use SLVT after placement
+     - -5.2 ps
+     - 
+     - 030 (g2)
+   * - Port budgets' reference register picked on estimated wires
+     - -0.6 ps
+     - 
+     - 030 (g3)
+   * - Hold repair with HB1xp67 to HB3xp67 only; a hold margin of 1 ps; M6
+       straps at 5.4 um
+     - -1.2 ps
+     - +5.8 ps
+     - 030, 032
+   * - Threshold swaps on the routed layout: 65 RVT delay and input cells
+       on the sample inputs to LVT
+     - +1.3 ps
+     - +3.4 ps
+     - 033
+
+The threshold swap closes the grade. ASAP7's three flavors of a cell
+share its footprint and pins, so the eco step after antenna repair steps a
+cell on a path under +2 ps one flavor up and keeps the swap only where
+the endpoint gains and hold at both corners stays at the hold margin.
+The sample inputs had 11 to 22 ps of hold slack at FF, and one swap each
+gained 7 to 27 ps at SS.
+
+.. list-table:: Threshold mix and leakage (run 033)
+   :header-rows: 1
+
+   * - Layout
+     - SLVT
+     - LVT
+     - RVT
+     - Leakage SS / TT / FF (uW)
+   * - 1.248 GHz, release 1.1
+     - 0
+     - 36.1%
+     - 63.9%
+     - 298.7 / 29.9 / 16.5
+   * - 1.248 GHz, release 1.2
+     - 0
+     - 37.1%
+     - 62.9%
+     - 302.6 / 30.4 / 16.7
+   * - Grade, before the threshold swaps
+     - 2.86% (1,006)
+     - 41.4%
+     - 55.8%
+     - 359.9 / 39.3 / 22.3
+   * - Grade, release 1.2
+     - 2.86% (1,006)
+     - 41.5% (14,629)
+     - 55.6% (19,583)
+     - 360.0 / 39.3 / 22.3
+
+SLVT goes only where setup repair after placement needs it, 2.86% of the
+cells against 25%. Its cells and the larger share of LVT raise leakage by
+19% at SS and 29% at TT over the 1.248 GHz layout of release 1.2. The swaps add 0.1 uW.
+
+Power and grid. Dynamic power scales with the clock. Sign-off's workload
+power at TT is 10.53 mW, against 8.77 mW for the 1.248 GHz block on the
+same flow (1.20 times; release 1.1's bound of 12.3 mW is the grade's
+goal). Scaled the same way, release 1.1's grid would drop about 1.45% on
+the single block and 1.64% at the worst instance of a row of four. Sized
+on release 1.1's layout with 1.25 times the current (run 032), M6 straps
+at 5.4 um, half the M5 pitch, took the row's worst instance from 1.70% to
+1.01%. Every second M6 strap lies where the 1.248 GHz grid has one, so the
+chip's M7 straps land on both grades, and the added straps keep clear of
+the M5 pins and of the clock trunk's tracks.
+
 RTL freeze
 ----------
 

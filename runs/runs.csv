@@ -61,3 +61,7 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7_1g5,030_grade_paths,3530ccb+,signoff,-0.0012,-0.0039,0.0058,0,-,-,35215,grade at 667.7 ps with the unchanged RTL; slack and ir only; setup misses at nine south sample inputs; SLVT 2.9%; ir passes with M6 straps at 5.4 um
 2026-12-23,asap7,032_grid,8b865b2,signoff,0.0272,0,0.0011,0,0,5658.4,34318,release 1.1's layout with the workload's current scaled by 1.25 (clk 640.8 ps and pclk 3.2 ns in scratch copies); ir drop 1.50% single and 1.70% 1.33% 1.48% for row instances 1 to 3; instance 1 fails 1.5%
 2026-12-23,asap7,032_grid,uncommitted,signoff,0.0165,0,0.0037,0,0,5704.0,34649,M6 straps at 5.4 um with M5 at 10.8 um; ir drop at 1.25 times the current 1.01% single and 0.99% 0.92% 1.00% for row instances 1 to 3; slack ir drc routing and grid checks alone; insertion 291 ps skew 29 ps port spread 11 ps at SS
+2026-12-23,asap7_1g5,033_grade_eco,c183cda,signoff,0.001265,0,0.003433,0,0,5758.2,35215,threshold swaps on the routed layout: 65 RVT delay and input cells on smp_data paths to LVT; flow setup -1.150 to +2.022 ps; whole sign-off passes every check but bench gatesim coverage mutants (core_reset watchdog) and record; power 10.531 mW
+2026-12-23,asap7,034_record,8f0c7e0,signoff,0.024624,0,0.005984,0,0,5663.8,-,make signoff RECORD=1; SIGNOFF PASS; power 8.766 mW; utilization 56.36%
+2026-12-23,ihp,034_record,8f0c7e0,signoff,0.44446,0,0.065204,0,0,858160,-,make signoff RECORD=1; SIGNOFF PASS; power 35.24 mW; utilization 55.62%
+2026-12-23,asap7_1g5,034_record,8f0c7e0,signoff,0.001265,0,0.003433,0,0,5758.2,-,make signoff RECORD=1; SIGNOFF OPEN on the pending core_reset rows (bench coverage mutants gatesim); power 10.531 mW; utilization 57.29%
