@@ -170,8 +170,12 @@ period (667.7 ps) and the crossing bound, and were found right.
        exception would pass sums that have not settled.
      - high
      - Every accumulator path stays a single-cycle path.
-     - The grade's sign-off with no multicycle path on the accumulators,
-       and the locked testbench on every level
+     - The grade's constraints hold no multicycle path (their only
+       exceptions are the reset ports' and the APB crossings' bounds of
+       one core period); sign-off's slack and exceptions checks passed on
+       them in run 034, and the locked testbench passes on the 1.248 GHz
+       levels and, with the core_reset run's watchdog raised, on the grade
+       (``make bench-watchdog``)
    * - S2
      - The budget took the 520 ps to which the stages were sized, but that
        was gates alone at 1.248 GHz. At 667.7 ps about 520 ps is left for
@@ -181,7 +185,8 @@ period (667.7 ps) and the crossing bound, and were found right.
      - About 400 ps of gates per stage. The endpoints under +134 ps are
        listed by stage and cause before any change, and the RTL is
        synthesized for the grade's own period.
-     - Runs 030 and the placed timing at SS of each change
+     - Run 030 (the list, and the placed timing at SS of each change),
+       run 033 (the threshold swaps that closed the last paths)
    * - S3
      - Scaled by power, the static drop reaches about 1.45% on the single
        block and 1.64% at the worst instance of a row of four, against
@@ -191,8 +196,8 @@ period (667.7 ps) and the crossing bound, and were found right.
      - The grid change is sized on release 1.1's layout with the currents
        scaled by 1.25, clear of the pins and the trunk, and insertion and
        pin access are measured again.
-     - Run 031, ``make ir-row`` and sign-off's ir check on the grade,
-       ``make clocks``
+     - Run 032, ``make ir-row`` and sign-off's ir check on the grade
+       (run 034: 0.87%), ``make clocks`` (insertion 289 ps at SS)
    * - S4
      - The two-instance check read the flat setup 23.7 ps below sign-off's
        single-block figure in the layout tool's timer, a term never traced.
@@ -201,7 +206,7 @@ period (667.7 ps) and the crossing bound, and were found right.
      - high
      - The term is traced on release 1.1's layout with an OpenSTA reading
        beside it, before the grade's pair is judged.
-     - Run 029, ``make pair`` on both ASAP7 levels
+     - Run 029, ``make pair`` on both ASAP7 levels (run 034)
    * - S5
      - The stream paths were given 324 ps inside the block, but the east
        output path of one instance and the west input path of the next
@@ -210,4 +215,5 @@ period (667.7 ps) and the crossing bound, and were found right.
      - Both stream paths stay under the neighbour's assumed 320 ps, and
        the integration notes give the pair's measured link slack as the
        allowance for skew between neighbouring ``clk`` pins.
-     - ``make pair`` on the grade, link slack in the integration notes
+     - ``make pair`` on the grade (run 034: link setup +287.0 ps at SS),
+       link slack in the integration notes, Speed grades

@@ -94,16 +94,69 @@ block only on the layers left to the chip.
 Speed grades
 ------------
 
-The ASAP7 block also comes as a 1.4976 GHz grade, built from the same RTL
-with the same outline. Its LEF view has the same size, the same signal
-pins at the same offsets and layers as the 1.248 GHz view, and the same
-supply nets, so you can place either grade in the same site and abut
-either to either. Its supply pins may be wider or more numerous where its
-grid is strengthened, but every M6 strap of the 1.248 GHz view is still in
-place, so your M7 straps at the pitch and offsets of Power grid land on
-both grades. ``make pin-compat`` checks the two views for this. Both
-grades name the macro and its Liberty cell ``sts_corr``, so one chip
-library holds one grade at a time.
+The ASAP7 block also comes as a 1.4976 GHz grade (level
+``sts_corr_asap7_1g5``, views under ``views/asap7_1g5/``), built from
+the same RTL with the same outline, port delays and uncertainty. Its LEF
+view has the same size, the same signal pins at the same offsets and
+layers as the 1.248 GHz view, and the same supply nets, so you can place
+either grade in the same site and abut either to either. ``make
+pin-compat`` checks the two views for this: the same SIZE and the same
+392 signal pins with the same directions, uses, layers and rectangles.
+The grade's M6 supply straps lie at half the pitch (5.4 um): every
+second one is where the 1.248 GHz view has its own, so your M7 straps at
+the pitch and offsets of Power grid land on both grades. The grade's LEF
+also lists SLVT implant obstructions, which the 1.248 GHz view has none
+of. Both grades name the macro and its Liberty cell ``sts_corr``, so one
+chip library holds one grade at a time.
+
+The grade is built and checked like the other two levels but is not
+signed off: sign-off ends OPEN on the locked testbench's core_reset run,
+which stops on its 14,000-cycle watchdog at this period and fails no
+other check (see the README). Timing, power, IR drop, DRC, LVS and the
+pair pass.
+
+.. list-table:: How the grade differs (run 034; Liberty from ``views/``)
+   :header-rows: 1
+
+   * - 
+     - 1.248 GHz
+     - 1.4976 GHz grade
+   * - ``clk`` period in the SDC and views
+     - 801 ps
+     - 667.7 ps
+   * - Liberty minimum period of the block, SS / TT / FF
+     - 780.0 / 553.2 / 432.2 ps
+     - 645.3 / 464.1 / 366.3 ps
+   * - Liberty arcs at the ports
+     - the same pins and arc types; the grade's setup and clock-to-output
+       values differ by a few to some tens of picoseconds, since its
+       port cells and their delay cells differ
+     - 
+   * - Workload power at TT (a pulse every three cycles)
+     - 8.77 mW
+     - 10.53 mW
+   * - Supply current at TT, 0.7 V
+     - 12.5 mA
+     - 15.0 mA
+   * - Leakage, SS / TT / FF
+     - 303 / 30 / 17 uW
+     - 360 / 39 / 22 uW
+   * - Static IR drop, block share, single block (worst rail)
+     - 1.14%
+     - 0.87%
+   * - Clock insertion at SS, largest and mean; skew
+     - 292 ps, 277 ps; 32 ps
+     - 289 ps, 276 ps; 26 ps
+   * - West to east port register spread, SS
+     - 2.3 ps
+     - 5.6 ps
+   * - Stream link slack at SS (setup) and FF (hold), your skew allowance
+     - 430 ps, 67.9 ps
+     - 287 ps, 66.5 ps
+
+The grade's lower drop with more current comes from its M6 straps at
+half the pitch. Use the grade's own Liberty views for its timing; the
+1.248 GHz views are not valid at 667.7 ps.
 
 Clocks
 ------
@@ -116,7 +169,7 @@ western end of the north edge and is asynchronous to ``clk``.
 
 The insertion delay from each clock pin to the registers of the layout is
 given below, as late arrivals with the 5% derate, from ``make clocks``
-(``build/<kit>/reports/6_2_final.clocks``). The specification's limit is
+(``build/<level>/reports/6_2_final.clocks``) in run 034. The specification's limit is
 350 ps on ASAP7 and 2.7 ns on IHP. The last column is the spread of the
 arrivals at the stream registers of the west and east edges (``u_input``
 and ``u_stream``), which the plan holds to 30 ps and 0.25 ns.
@@ -130,35 +183,50 @@ and ``u_stream``), which the plan holds to 30 ps and 0.25 ns.
      - ``pclk``, mean
      - West to east spread
    * - ASAP7 SS
-     - 280 ps, 296 ps
-     - 35 ps
+     - 277 ps, 292 ps
+     - 32 ps
      - 67 ps
-     - 1.5 ps
+     - 2.3 ps
    * - ASAP7 TT
-     - 208 ps, 220 ps
-     - 26 ps
-     - 48 ps
-     - 0.8 ps
+     - 206 ps, 217 ps
+     - 24 ps
+     - 49 ps
+     - 0.7 ps
    * - ASAP7 FF
-     - 168 ps, 179 ps
+     - 167 ps, 177 ps
      - 22 ps
-     - 38 ps
-     - 0.6 ps
+     - 39 ps
+     - 0.9 ps
+   * - ASAP7 grade SS
+     - 276 ps, 289 ps
+     - 26 ps
+     - 71 ps
+     - 5.6 ps
+   * - ASAP7 grade TT
+     - 206 ps, 216 ps
+     - 20 ps
+     - 51 ps
+     - 5.6 ps
+   * - ASAP7 grade FF
+     - 168 ps, 178 ps
+     - 19 ps
+     - 41 ps
+     - 5.8 ps
    * - IHP slow
-     - 2.00 ns, 2.12 ns
+     - 1.99 ns, 2.11 ns
      - 0.23 ns
      - 0.49 ns
-     - 0.068 ns
+     - 0.060 ns
    * - IHP typical
-     - 1.27 ns, 1.35 ns
-     - 0.14 ns
+     - 1.27 ns, 1.34 ns
+     - 0.13 ns
      - 0.31 ns
-     - 0.033 ns
+     - 0.029 ns
    * - IHP fast
      - 0.86 ns, 0.91 ns
      - 0.09 ns
      - 0.21 ns
-     - 0.012 ns
+     - 0.011 ns
 
 The Liberty views carry the insertion delay as the ``min_clock_tree_path``
 and ``max_clock_tree_path`` arcs of each clock pin, the earliest and the
@@ -494,8 +562,8 @@ each instance's crossing exceptions and times every path between
 registers, inside both instances and across the stream link, and the
 check fails on a negative slack. Port slack of the pair counts from the
 clock at the pair's pins, not from the mean arrival at the registers, so
-it serves only the comparison and does not judge the budgets. Run 029
-gave at every corner, on release 1.1's layout:
+it serves only the comparison and does not judge the budgets. Run 034
+(``make signoff RECORD=1``, commit 8f0c7e0) gave at every corner:
 
 .. list-table::
    :header-rows: 1
@@ -505,37 +573,51 @@ gave at every corner, on release 1.1's layout:
      - Stream link, setup and hold
      - Largest difference, views against flat
    * - ASAP7 SS
-     - +23.7 ps, +21.9 ps
-     - +437.7 ps, +159.7 ps
-     - 2.6 ps
+     - +21.0 ps, +25.0 ps
+     - +430.2 ps, +160.5 ps
+     - 2.8 ps
    * - ASAP7 TT
-     - +252.1 ps, +10.7 ps
-     - +550.9 ps, +101.1 ps
-     - 2.6 ps
+     - +247.8 ps, +12.6 ps
+     - +542.6 ps, +101.2 ps
+     - 2.8 ps
    * - ASAP7 FF
-     - +371.8 ps, +6.3 ps
-     - +611.9 ps, +67.4 ps
-     - 2.7 ps
+     - +368.8 ps, +6.6 ps
+     - +604.0 ps, +67.9 ps
+     - 2.9 ps
+   * - ASAP7 1.4976 GHz grade, SS
+     - +22.4 ps, +26.6 ps
+     - +287.0 ps, +168.3 ps
+     - 3.4 ps
+   * - Grade, TT
+     - +203.6 ps, +14.8 ps
+     - +404.3 ps, +104.1 ps
+     - 3.3 ps
+   * - Grade, FF
+     - +301.4 ps, +8.5 ps
+     - +468.6 ps, +66.5 ps
+     - 3.1 ps
    * - IHP slow
-     - +0.366 ns, +0.232 ns
-     - +3.609 ns, +0.805 ns
+     - +0.456 ns, +0.232 ns
+     - +3.571 ns, +0.831 ns
      - 0.010 ns
    * - IHP typical
-     - +2.157 ns, +0.132 ns
-     - +4.211 ns, +0.473 ns
+     - +2.195 ns, +0.132 ns
+     - +4.187 ns, +0.487 ns
      - 0.010 ns
    * - IHP fast
-     - +3.192 ns, +0.070 ns
-     - +4.542 ns, +0.286 ns
+     - +3.208 ns, +0.069 ns
+     - +4.528 ns, +0.293 ns
      - 0.009 ns
 
 The stream link's slack is what your clock may spend as skew between the
-``clk`` pins of two neighbours. On ASAP7 the east neighbour's pin may lag
-by up to 66.9 ps and lead by up to 437 ps, the lower of the two timers in
-run 029 (OpenSTA read 66.9 ps of hold where the table gives 67.4 ps). On
-IHP it may lag by 0.286 ns and lead by 3.61 ns. The hold figure is the
-path into the east neighbour's own ``u_stream`` registers, which take its
-west pins straight.
+``clk`` pins of two neighbours: the east neighbour's pin may lag by up to
+the hold figure at FF and lead by up to the setup figure at SS. On the
+1.248 GHz ASAP7 block that is 67.9 ps of lag and 430 ps of lead, on the
+1.4976 GHz grade 66.5 ps and 287 ps, and on IHP 0.293 ns and 3.57 ns.
+The hold figure is the path into the east neighbour's own ``u_stream``
+registers, which take its west pins straight. Release 1.1's layout read
+66.9 ps of lag in OpenSTA and 67.4 ps in the layout tool's timer (run 029),
+so keep a few picoseconds below the table.
 
 The views and the flat pair are timed with the inputs of a gate taken one
 by one, as sign-off's timer does. With the layout tool's default, its

@@ -221,6 +221,65 @@ areas from the kits' LEF sizes, without taps, end caps and filler.
      - 55.61%
      - 
 
+The 1.4976 GHz grade (``make cell-count`` in run 034, whose 1.248 GHz
+ASAP7 layout the flow changes of runs 030 and 031 had also rebuilt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Step
+     - ASAP7 cells
+     - ASAP7 um2
+     - Grade cells
+     - Grade um2
+   * - Synthesized netlist
+     - 31,865
+     - 4,790
+     - 32,351
+     - 4,855
+   * - Global placement, with its design repair
+     - +906
+     - +106
+     - +846
+     - +102
+   * - Port buffers and design repair
+     - +306
+     - +21
+     - +637
+     - +76
+   * - Clock trunk and tree
+     - +639
+     - +118
+     - +613
+     - +114
+   * - Repair after the tree, both modes
+     - +405
+     - +44
+     - +443
+     - +9
+   * - Repair after global routing
+     - +261
+     - +7
+     - +337
+     - +24
+   * - Placed, routed (threshold swaps add no cell)
+     - 34,373
+     - 5,664
+     - 35,218
+     - 5,758
+   * - Routed utilization (sign-off)
+     - 56.36%
+     - 
+     - 57.29%
+     - 
+
+Synthesized for 667.7 ps, the grade's netlist maps the carry chains and
+compares for speed (+486 cells). Setup repair adds more buffers and
+upsized cells, and the grade ends with 847 hold cells against the
+1.248 GHz block's 663 (273 and 281 of them at scan inputs). Scan swap (+579
+um2) and stitching (-9 cells) are the same on both.
+
 Both netlists hold 7,954 flops and 278 clock gates. Scan swaps 7,942
 flops for their scan twins in place, which adds area but no cell. The
 twelve flops of the synchronizers stay plain. Stitching removes the nine
@@ -352,6 +411,47 @@ workload.
      - 7.57
      - 
      - 
+
+The 1.4976 GHz grade runs the same workload in fewer nanoseconds, so its
+dynamic power rises with the clock. Release 1.2's ASAP7 levels, split
+by cell from sign-off's per-instance report (flops and clock gates; the
+trunk and ``clkbuf`` buffers; every other cell; each with its own
+leakage, shown also on its own), at TT on the workload:
+
+.. list-table:: Sign-off power at the typical corner, release 1.2 (run 034), mW
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - 
+     - ASAP7, 1.248 GHz
+     - ASAP7, 1.4976 GHz
+     - Ratio
+   * - Registers and clock gates
+     - 3.91
+     - 4.59
+     - 1.18
+   * - Clock tree
+     - 2.29
+     - 2.54
+     - 1.11
+   * - Logic
+     - 2.57
+     - 3.40
+     - 1.32
+   * - Leakage (in the rows above)
+     - 0.032
+     - 0.043
+     - 1.34
+   * - Workload, total (goal 12.3 mW)
+     - 8.77
+     - 10.53
+     - 1.20
+
+This split sorts cells by name and so differs slightly from the one of
+the table above for release 1.1. The clock's power rises by less than the
+clock rate (1.2), because the workload's APB phases run on ``pclk``; the
+logic rises by more, since synthesis for 667.7 ps and setup repair add
+cells and faster thresholds. The handset's rate is in run 035.
 
 Release 1.0's per-instance report showed that most registers clocked on
 every cycle, although many of them change only at a block end or when
@@ -495,6 +595,13 @@ clock buffer's internal energy grows with its drive.
 The west capture register and the east feedthrough register sit at
 opposite edges and must be clocked within 30 ps (ASAP7) or 0.25 ns (IHP)
 of each other.
+
+On the 1.4976 GHz grade the same trunk and tree give 289 ps of
+insertion at the latest register at SS (276 ps mean) and 26 ps of skew,
+against 292 ps and 32 ps on the 1.248 GHz layout of run 034, and the west
+and east port registers lie 5.6 ps apart (2.3 ps). The grid change of
+the grade left the trunk's M5 and M6 tracks clear, so insertion stayed
+within 3 ps.
 
 Power grid
 ----------

@@ -301,6 +301,19 @@ seen to fail once on a bad input.
        fails a run. It prints the runs that catch each gate.
      - The same check with only the ``core_reset`` run, which passes with
        the clip level gate and the readback copy gate held at 0 (run 025).
+   * - ``make bench-watchdog``
+     - Runs the testbench's nine runs on the grade's RTL at 667.7 ps in the
+       four-state simulator, with ``tests/bench/watchdog_raise.sv`` bound
+       into the testbench. That module forces the core_reset run's watchdog
+       to the count given as ``+watchdog=`` (17,000) and changes nothing
+       else. The core_reset run is paced by ``pclk`` and takes 14,544 core
+       cycles at the grade's period, against its own watchdog of 14,000
+       (run 033). The grade's ``make enable-faults`` takes the same file
+       and plusarg. The locked testbench is not changed, and ``make
+       bench-sim`` on the grade still fails on that run.
+     - ``make bench-watchdog-fault`` gives 14,000: the core_reset run
+       stopped on its watchdog and the check failed, which the fault
+       target requires.
    * - Floorplan check
      - Holds the placed design to the frozen outline, 58% utilization
        before the tree, 1.2 tall to 1 wide, the SLVT share on ASAP7, the
