@@ -10,8 +10,11 @@ abutted edge. Everything that you see at the ports is specified in the
 Interface specification. These notes cover what you need to place, power,
 clock, time, reset and test the block on a chip, and what it leaves to the
 chip. Figures are from the release run of
-release 1.1 (run 027: ``make signoff RELEASE=1``, ``make handoff`` and
-``make ir-row`` in a clean checkout), unless a row names another run.
+release 1.2 (run 035: ``make signoff RELEASE=1``, ``make handoff``,
+``make ir-row`` and ``make power-handset`` in a clean checkout), unless a
+row names another run. The ASAP7 block comes in two grades, 1.248 GHz
+and 1.4976 GHz; a figure given once for ASAP7 is the 1.248 GHz block's,
+and Speed grades gives the grade's.
 
 Placing a row of instances
 --------------------------
@@ -336,7 +339,8 @@ VSS alternating, each net at twice the block's own strap pitch.
      - 55 and 44
      - 135 and 135
    * - Block's drop, worst rail
-     - 1.20%
+     - 1.14% (the grade 0.87%, fed at 105 and 84 points, since its M6
+       straps lie at half the pitch)
      - 0.14%
 
 Use that pitch or a finer one. On IHP your straps run along the row, so
@@ -358,25 +362,33 @@ three instances of a row of four with the straps shifted accordingly.
      - 14.04 um
      - 6.48 um
      - 20.52 um
-   * - Block's drop, worst rail
-     - 1.20%
-     - 1.36%
-     - 1.07%
-     - 1.18%
+   * - Block's drop, worst rail, 1.248 GHz
+     - 1.14%
+     - 1.22%
+     - 0.99%
+     - 1.08%
+   * - The same, 1.4976 GHz grade
+     - 0.87%
+     - 0.88%
+     - 0.78%
+     - 0.86%
 
-The block draws 8.7 mW on ASAP7 at 0.7 V and 35.1 mW on IHP at 1.2 V in
-the specification's workload at the typical corner, about 12 mA and 29 mA
-on average (sign-off's power figure). At the handset's rate, a pulse
-every five cycles, the ASAP7 block draws 7.57 mW (``make
+The block draws 8.8 mW on ASAP7 at 0.7 V and 35.2 mW on IHP at 1.2 V in
+the specification's workload at the typical corner, about 12.5 mA and
+29 mA on average (sign-off's power figure); the 1.4976 GHz grade draws
+10.5 mW, about 15.0 mA. At the handset's rate, a pulse every five cycles,
+the ASAP7 block draws 7.61 mW and the grade 9.26 mW (``make
 power-handset``). Its peak current comes at the clock edges and is not
 bounded here: see Left to the chip.
 
 Hand-off views
 --------------
 
-``make handoff`` puts the views of each kit into ``build/handoff/<kit>/``
-with a list of their SHA-256 sums (``SHA256SUMS``); run 027 records the
-sums of release 1.1, and run 022 those of release 1.0.
+``make handoff`` puts the views of each level into
+``build/handoff/<level>/`` (``asap7``, ``asap7_1g5`` for the 1.4976 GHz
+grade, ``ihp``) with a list of their SHA-256 sums (``SHA256SUMS``); run
+035 records the sums of release 1.2, run 027 those of release 1.1 and run
+022 those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +458,7 @@ while the file is read (an object that matches nothing), on any
 unconstrained endpoint, unclocked register, loop or clock conflict that
 ``check_setup`` finds, and on any difference between the constraints
 that the fresh session holds and those that the layout session held.
-In run 027 all four files read with no warning and no fault, and their
+In run 035 all six files read with no warning and no fault, and their
 constraints equalled the layout session's line for line. The fresh
 session's worst slack was:
 
@@ -458,26 +470,35 @@ session's worst slack was:
      - Typical
      - Fast
    * - ASAP7 functional
-     - +23.8 ps, +21.9 ps
-     - +197.9 ps, +9.7 ps
-     - +235.9 ps, +4.0 ps
+     - +21.0 ps, +25.0 ps
+     - +175.7 ps, +12.2 ps
+     - +221.2 ps, +5.6 ps
    * - ASAP7 shift
-     - +94.0 ps, +21.9 ps
-     - +342.5 ps, +9.0 ps
-     - +473.9 ps, +2.9 ps
+     - +84.4 ps, +25.0 ps
+     - +334.9 ps, +12.2 ps
+     - +472.4 ps, +5.6 ps
+   * - ASAP7 grade functional
+     - +3.6 ps, +26.6 ps
+     - +68.8 ps, +14.1 ps
+     - +102.5 ps, +5.8 ps
+   * - ASAP7 grade shift
+     - +104.1 ps, +26.6 ps
+     - +289.9 ps, +14.1 ps
+     - +392.5 ps, +5.8 ps
    * - IHP functional
-     - +0.367 ns, +0.157 ns
-     - +1.477 ns, +0.084 ns
-     - +1.746 ns, +0.036 ns
+     - +0.456 ns, +0.232 ns
+     - +1.473 ns, +0.131 ns
+     - +1.745 ns, +0.069 ns
    * - IHP shift
-     - +0.968 ns, +0.157 ns
-     - +2.636 ns, +0.084 ns
-     - +3.603 ns, +0.036 ns
+     - +0.938 ns, +0.232 ns
+     - +2.619 ns, +0.131 ns
+     - +3.597 ns, +0.069 ns
 
 Sign-off times each corner in a session of its own, picks its reference
 register at that corner alone, and extracts its own parasitics, so its
-figures differ slightly: setup +27.2 ps and hold +1.1 ps on ASAP7, setup
-+0.367 ns and hold +0.029 ns on IHP. ``make handoff-faults`` shows the
+figures differ slightly: setup +24.6 ps and hold +6.0 ps on ASAP7,
++1.3 ps and +3.4 ps on the grade, setup +0.444 ns and hold +0.065 ns on
+IHP. ``make handoff-faults`` shows the
 check refusing three faulty copies of IHP's functional-mode file: one
 with an exception on an instance that does not exist, one without the
 output delays of the result ports, and one with an input budget raised
@@ -658,9 +679,11 @@ and capture cycles at the shift clock, within its budget of 30% of the
 shift period. The shift-mode constraints leave ``scan_en`` free, so its
 tree to every scan flop and clock gate and the capture cycle are both timed
 at the shift period. ``make scan-enable`` reports the worst paths from
-``scan_en``, which reaches 8,220 scan flops and clock gates: in run 027 its
-worst hold slack was +25.8 ps at the slow corner and +2.1 ps at the fast
-one on ASAP7, and +0.415 ns and +0.132 ns on IHP. The chains are stitched
+``scan_en``, which reaches 8,220 scan flops and clock gates (on ASAP7
+through an input buffer, with a buffer of its own ahead of the flops at
+the root of its tree): in run 035 its worst hold slack was +56.7 ps at the slow corner
+and +17.2 ps at the fast one on ASAP7, +50.7 ps and +19.3 ps on the
+grade, and +0.494 ns and +0.170 ns on IHP. The chains are stitched
 by location after the first global placement. On ASAP7, once a chain
 reaches a flop behind a clock gate it takes every flop of that gate in
 turn. Chains

@@ -451,7 +451,8 @@ This split sorts cells by name and so differs slightly from the one of
 the table above for release 1.1. The clock's power rises by less than the
 clock rate (1.2), because the workload's APB phases run on ``pclk``; the
 logic rises by more, since synthesis for 667.7 ps and setup repair add
-cells and faster thresholds. The handset's rate is in run 035.
+cells and faster thresholds. At the handset's rate, a pulse every five
+cycles, the two draw 7.61 and 9.26 mW (``make power-handset``, run 035).
 
 Release 1.0's per-instance report showed that most registers clocked on
 every cycle, although many of them change only at a block end or when

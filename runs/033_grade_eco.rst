@@ -1,5 +1,5 @@
 Threshold swaps on the grade's routed layout, and its core_reset run
-===================================================================
+====================================================================
 
 Before this run the 1.4976 GHz grade missed setup at SS by 1.2 ps at nine
 south sample inputs, after four placement-level attempts (run 030 and the
