@@ -68,3 +68,19 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7,035_release,3e87cbb,signoff,0.024624,0,0.005984,0,0,5663.8,34373,release 1.2 in a clean clone with make signoff RELEASE=1; SIGNOFF PASS; ir row worst 1.22%; handset 7.61 mW; hand-off read 2 of 2
 2026-12-23,ihp,035_release,3e87cbb,signoff,0.44446,0,0.065204,0,0,858162,45720,release 1.2 in a clean clone with make signoff RELEASE=1; SIGNOFF PASS; hand-off read 2 of 2
 2026-12-23,asap7_1g5,035_release,3e87cbb,signoff,0.001265,0,0.003433,0,0,5758.2,35218,release 1.2 in a clean clone; SIGNOFF FAIL under the release bars on bench gatesim coverage mutants (core_reset watchdog) alone; ir row worst 0.88%; handset 9.26 mW; hand-off read 2 of 2
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 2; pass
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 3; pass
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 4; pass
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 5; pass
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 6; pass
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 7; pass
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 8; pass
+2026-12-23,asap7,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 9; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 2; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 3; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 4; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 5; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 6; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 7; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 8; pass
+2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 9; pass
