@@ -87,39 +87,32 @@ bench-sim-$(1): $(CHECKS)/cells/$(1).f
 endef
 $(foreach level,$(LEVELS),$(eval $(call bench_sim_rules,$(level))))
 
-# The locked testbench's runs at the grade's period, the core_reset run with its watchdog raised
-# Paced by pclk, the core_reset run takes 14,544 core cycles at 667.7 ps and 12,848 at 801 ps, against its watchdog
-# of 14,000 (see signoff/pending). Here tests/bench/watchdog_raise.sv holds that run's watchdog at 17,000 and changes
-# nothing else, so every check of every run is made at the grade's period. The fault run keeps the watchdog at
-# 14,000 and must stop on it.
-GRADE_WATCHDOG := 17000
-.PHONY: bench-watchdog bench-watchdog-fault
-bench-watchdog: $(CHECKS)/cells/asap7_1g5.f
-	$(require_simulator)
-	@BENCH_TEST_PLUSARGS="core_reset +watchdog=$(GRADE_WATCHDOG)" BENCH_EXTRA_FILES=tests/bench/watchdog_raise.sv \
-	  SIMULATOR="$(SIMULATOR)" tclsh scripts/bench_sim.tcl asap7_1g5 $(CHECKS)/cells/asap7_1g5.f \
-	  $(CHECKS)/bench_watchdog designs/sts_corr_asap7_1g5.json
-bench-watchdog-fault: $(CHECKS)/cells/asap7_1g5.f
-	$(require_simulator)
-	@if BENCH_RUNS="+test=core_reset +pclk_ns=4.0 +watchdog=14000" BENCH_EXTRA_FILES=tests/bench/watchdog_raise.sv \
-	  SIMULATOR="$(SIMULATOR)" tclsh scripts/bench_sim.tcl asap7_1g5 $(CHECKS)/cells/asap7_1g5.f \
-	  $(CHECKS)/bench_watchdog_fault designs/sts_corr_asap7_1g5.json; then \
-	  echo "bench watchdog fault: the run passed with the watchdog at 14,000"; exit 1; \
-	elif grep -q 'watchdog: test core_reset still running' $(CHECKS)/bench_watchdog_fault/*.log; then \
-	  echo "bench watchdog fault: the run stopped on the watchdog at 14,000, as it must"; \
-	else echo "bench watchdog fault: the run failed, but not on its watchdog"; exit 1; fi
+# Each testbench run's use of its watchdog bounds at the periods of every level, from the logs of bench-sim: no use
+# may pass 80% of its bound
+.PHONY: bench-bounds
+bench-bounds: bench-sim
+	@python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS)
+
+# Hung runs at each level's periods, each of which must stop on the watchdog that its pacing names
+.PHONY: bench-hang
+bench-hang: $(addprefix bench-hang-,$(LEVELS))
+define bench_hang_rules
+bench-hang-$(1): $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@rm -rf $(CHECKS)/bench_hang/$(1)
+	@SIMULATOR="$$(SIMULATOR)" python3 scripts/bench_hang.py $(1) $(CHECKS)/cells/$(1).f $(CHECKS)/bench_hang/$(1) \
+	  designs/sts_corr_$(1).json
+.PHONY: bench-hang-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call bench_hang_rules,$(level))))
 
 # Each clock gate's enable held at 0 against the testbench, in the four-state simulator
-# At the grade the core_reset run takes its raised watchdog, as in bench-watchdog below, since with the locked one
-# it stops on the unchanged RTL too.
-ENABLE_OPTIONS_asap7_1g5 = --extra-file tests/bench/watchdog_raise.sv --test-plusargs "core_reset +watchdog=$(GRADE_WATCHDOG)"
 enable-faults: $(addprefix enable-faults-,$(LEVELS))
 define enable_faults_rules
 enable-faults-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
 	@SIMULATOR="$$(SIMULATOR)" python3 scripts/enable_faults.py $(CHECKS)/cells/$(1).f \
-	  $(CHECKS)/enable_faults/$(1) designs/sts_corr_$(1).json $$(if $$(ENABLE_RUNS),--runs $$(ENABLE_RUNS)) \
-	  $$(ENABLE_OPTIONS_$(1))
+	  $(CHECKS)/enable_faults/$(1) designs/sts_corr_$(1).json $$(if $$(ENABLE_RUNS),--runs $$(ENABLE_RUNS))
 .PHONY: enable-faults-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call enable_faults_rules,$(level))))

@@ -7,12 +7,9 @@ CI_THREADS ?= 6
 CI_JOBS ?= 6
 
 # Every step of every level, none of them a file
-# At the grade, the four-state testbench and the enable check run with the core_reset run's watchdog raised (make
-# bench-watchdog), since that run stops on its watchdog alone, as signoff/pending lists.
-CI_BENCH_LEVELS := $(filter-out asap7_1g5,$(CI_LEVELS))
 CI_STEPS := $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-place-$(level) ci-equiv-$(level) ci-early-$(level) ci-floorplan-$(level)) \
-  $(foreach level,$(CI_BENCH_LEVELS),ci-bench-sim-$(level)) $(foreach level,$(CI_LEVELS),ci-enable-faults-$(level)) \
-  ci-bench-watchdog ci-pin-compat
+  $(foreach level,$(CI_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level) ci-bench-hang-$(level)) \
+  ci-bench-bounds ci-pin-compat
 .SECONDARY: $(CI_STEPS)
 
 # Run one step into its log and record PASS or FAIL, so that make goes on with the others
@@ -49,18 +46,18 @@ ci-function-%:
 ci-bench-sim-%:
 	$(call ci_step,$(MAKE) --no-print-directory bench-sim-$*)
 
-# The grade's testbench runs, the core_reset run's watchdog raised, and the run that must stop on it
-ci-bench-watchdog:
-	$(call ci_step,$(MAKE) --no-print-directory bench-watchdog && $(MAKE) --no-print-directory bench-watchdog-fault)
+# Each run's use of its watchdog bounds, from the logs of the four-state testbench runs of every level
+ci-bench-bounds: $(foreach level,$(CI_LEVELS),ci-bench-sim-$(level))
+	$(call ci_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(CI_LEVELS))
+
+# Hung runs, each stopped by its watchdog; after the testbench step, for the cell model list
+ci-bench-hang-%: ci-bench-sim-%
+	$(call ci_step,$(MAKE) --no-print-directory bench-hang-$*)
 
 # Clock gate enables held at 0 against the testbench
 # It follows the four-state testbench step, because both write the level's cell model list.
 ci-enable-faults-%: ci-bench-sim-%
 	$(call ci_step,$(MAKE) --no-print-directory enable-faults-$*)
-
-# The grade's enable check follows its testbench step, for the same reason
-ci-enable-faults-asap7_1g5: ci-bench-watchdog
-	$(call ci_step,$(MAKE) --no-print-directory enable-faults-asap7_1g5)
 
 # Flow through placement, scan stitched
 ci-place-%:

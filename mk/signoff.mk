@@ -32,7 +32,7 @@ SIGNOFF_STEPS := signoff-build \
   $(foreach level,$(LEVELS),signoff-run-$(level)) \
   $(foreach level,$(LEVELS),signoff-floorplan-$(level) signoff-clocks-$(level) signoff-scan-$(level) signoff-reset-$(level) \
     signoff-bench-sim-$(level) signoff-enable-faults-$(level) signoff-pair-$(level) signoff-scan-enable-$(level) signoff-cells-$(level)) \
-  signoff-bench-watchdog signoff-pin-compat
+  signoff-bench-bounds signoff-pin-compat
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -50,9 +50,10 @@ signoff:
 signoff-build:
 	$(call signoff_step,$(MAKE) --no-print-directory -j 2 THREADS=$(SIGNOFF_LAYOUT_THREADS) gds views)
 
-# The grade's testbench runs with the core_reset run's watchdog raised, and the run that must stop on it
-signoff-bench-watchdog:
-	$(call signoff_step,$(MAKE) --no-print-directory bench-watchdog && $(MAKE) --no-print-directory bench-watchdog-fault)
+# Each testbench run's use of its watchdog bounds at every level's periods, from the four-state testbench steps,
+# and hung runs, each stopped by its watchdog
+signoff-bench-bounds:
+	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS) && $(MAKE) --no-print-directory bench-hang)
 
 # Built LEF views of the two ASAP7 grades
 signoff-pin-compat:

@@ -36,14 +36,6 @@ set runs [dict get $bench plusargs]
 if {[info exists ::env(BENCH_RUNS)] && [string trim $::env(BENCH_RUNS)] ne ""} {
   set runs [lmap run [split $::env(BENCH_RUNS) ";"] {string trim $run}]
 }
-# BENCH_TEST_PLUSARGS adds plusargs to the runs of one test: the test's name, then the plusargs
-if {[info exists ::env(BENCH_TEST_PLUSARGS)] && [llength $::env(BENCH_TEST_PLUSARGS)] > 1} {
-  set test [lindex $::env(BENCH_TEST_PLUSARGS) 0]
-  set more [lrange $::env(BENCH_TEST_PLUSARGS) 1 end]
-  set runs [lmap run $runs {
-    expr {[lsearch -exact $run +test=$test] >= 0 ? [concat $run $more] : $run}
-  }]
-}
 set extra_files {}
 if {[info exists ::env(BENCH_EXTRA_FILES)]} {
   set extra_files $::env(BENCH_EXTRA_FILES)

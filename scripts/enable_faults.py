@@ -65,8 +65,6 @@ def main():
     parser.add_argument("work_dir")
     parser.add_argument("design_json")
     parser.add_argument("--runs", default="", help="comma-separated run names to use; default: every run")
-    parser.add_argument("--extra-file", action="append", default=[], help="a file to add after the bench's own")
-    parser.add_argument("--test-plusargs", default="", help="a test's name, then plusargs to add to its runs")
     arguments = parser.parse_args()
 
     simulator = os.environ.get("SIMULATOR", "").strip()
@@ -86,14 +84,6 @@ def main():
             fail(f"runs {arguments.runs} not all found in {arguments.design_json}")
     if not runs:
         fail("no bench run")
-    if arguments.test_plusargs.strip():
-        test, *more = arguments.test_plusargs.split()
-        if not more:
-            fail(f"--test-plusargs {arguments.test_plusargs!r} gives no plusarg")
-        runs = [run + " " + " ".join(more) if f"+test={test}" in run.split() else run for run in runs]
-    for path in arguments.extra_file:
-        if not os.access(path, os.R_OK):
-            fail(f"cannot read {path}")
 
     # Find every clock gate of the RTL
     rtl = design["files"]
@@ -122,7 +112,7 @@ def main():
                     output.write(os.path.abspath(copy) + "\n")
                 else:
                     output.write(os.path.abspath(path) + "\n")
-            for path in bench["files"] + arguments.extra_file:
+            for path in bench["files"]:
                 output.write(os.path.abspath(path) + "\n")
         return list_file
 
