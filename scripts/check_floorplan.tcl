@@ -155,14 +155,16 @@ proc plain {name} {
 
 # Stop with a failure on anything that cannot be read
 try {
-  # Read the project's own rows of the pending list: floorplan/KIT/ITEM and a reason
-  set file [open $project/signoff/pending]
-  while {[gets $file line] >= 0} {
-    if {[regexp "^floorplan/$kit/(\\S+)\\s+(.+)$" $line -> name reason]} {
-      dict set pending $name $reason
+  # Read the project's own rows of the pending list, if there is one: floorplan/KIT/ITEM and a reason
+  if {[file exists $project/signoff/pending]} {
+    set file [open $project/signoff/pending]
+    while {[gets $file line] >= 0} {
+      if {[regexp "^floorplan/$kit/(\\S+)\\s+(.+)$" $line -> name reason]} {
+        dict set pending $name $reason
+      }
     }
+    close $file
   }
-  close $file
 
   # Read the flow's settings and the specification's layer limits
   source $project/flow/design.tcl
