@@ -88,10 +88,10 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call bench_sim_rules,$(level))))
 
 # Each testbench run's use of its watchdog bounds at the periods of every level, from the logs of bench-sim: no use
-# may pass 80% of its bound
+# may pass 80% of its bound. BENCH_BOUNDS_RST=FILE also writes the table for the verification plan.
 .PHONY: bench-bounds
 bench-bounds: bench-sim
-	@python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS)
+	@python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS) $(if $(BENCH_BOUNDS_RST),--rst $(BENCH_BOUNDS_RST))
 
 # Hung runs at each level's periods, each of which must stop on the watchdog that its pacing names
 .PHONY: bench-hang

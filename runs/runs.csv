@@ -84,3 +84,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 7; pass
 2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 8; pass
 2026-12-23,asap7_1g5,036_drc_seeds,3e87cbb,drc,-,-,-,-,0,-,-,drc check alone with --seed 9; pass
+2026-12-23,asap7,037_record,532c36d,signoff,0.024624,0,0.005984,0,0,5663.8,-,make signoff RECORD=1; SIGNOFF PASS; power 8.766 mW; utilization 56.36%; 36 of 36 steps
+2026-12-23,ihp,037_record,532c36d,signoff,0.444459,0,0.065204,0,0,858162,-,make signoff RECORD=1; SIGNOFF PASS; power 35.24 mW; utilization 55.62%
+2026-12-23,asap7_1g5,037_record,532c36d,signoff,0.001265,0,0.003433,0,0,5758.2,-,make signoff RECORD=1; SIGNOFF PASS with the watchdogs bound by pacing; coverage 99.8% lines; mutants 30/30 and 20/20; power 10.531 mW; utilization 57.29%
