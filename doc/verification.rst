@@ -138,7 +138,84 @@ Checks in every run
 - Every read without ``apb_slverr`` matches the model.
 - ``res_valid``, ``apb_ready`` and ``apb_slverr`` are never unknown after
   reset, nor are the result fields with ``res_valid`` or the data of a read.
-- A watchdog ends each run that runs past its cycle budget.
+- Watchdogs end each run that runs past its bounds (next section).
+
+Testbench watchdogs
+-------------------
+
+Each stretch of a run is paced by one of the two clocks. APB transfers,
+APB resets and waits for ``pclk`` edges are paced by ``pclk``; traffic,
+directed pulses, core resets and waits for core cycles by ``clk``. While
+any process of the run is in a stretch paced by ``pclk``, each rising
+``pclk`` edge counts one ``pclk`` cycle; otherwise each rising ``clk``
+edge counts one core cycle. Each count has a bound that the test sets, so
+that no bound depends on the ratio of the two periods, which is about 5
+at 1.248 GHz, 6 at the 1.4976 GHz grade and 3.7 on IHP. A run fails on
+the first count past its bound, with a line naming the bound. A third
+bound, the time of both (core bound times the ``clk`` period plus
+``pclk`` bound times the ``pclk`` period), checked every 16 ``pclk``
+periods, stops a run whose clocks stop and whose counts therefore stand
+still. Each transfer also keeps its own limit of 200 ``pclk`` cycles
+(Checks in every run).
+
+Every run prints its use of the three bounds before ``BENCH PASS``::
+
+  WATCHDOG test core_reset: core cycles 4412 of 6000 (73.5%), pclk cycles 1698 of 2270 (74.8%), time 9715.7 of 13086.2 ns (74.2%)
+
+The bounds are each run's largest use at the three levels' periods
+(``clk`` 0.801, 0.6677 and 5.341 ns against ``pclk`` 4, 4 and 20 ns),
+divided by 0.75 and rounded up to 100 core or 10 ``pclk`` cycles. ``make
+bench-bounds`` reads the line of every run of ``make bench-sim`` on all
+three levels and fails when a use passes 80% of its bound, or a line is
+missing or does not parse. The table below is its output in run 037
+(four-state simulator; sign-off's Verilator runs printed the same counts
+but for the ``apb_reset`` run, which counted 7 fewer core cycles).
+The highest use is 75.0%.
+
+.. include:: bench_bounds.rst
+
+The counts do not all stay fixed across the periods. A ``random`` segment
+ends after a number of core cycles, so the share of it that transfers
+take grows as ``pclk`` gets faster against ``clk`` (``pclk`` use 52.4% at
+the grade, 75.0% on IHP). The ``readback`` run covers the copy's update
+cycles with reads set up on ``pclk`` edges, and the number of edges that
+takes depends on the ratio (67.5% to 75.0%). The ``handset`` run's waits
+for a block shorten when its reads take longer (66.7% to 74.8%).
+
+``make bench-hang`` binds ``tests/bench/hang.sv`` into the testbench and
+hangs four runs at each level's periods, each of which must end on the
+``BENCH FAIL`` line of one watchdog. All twelve did in run 037:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - Hang
+     - Stopped by
+     - Where (801 ps, 667.7 ps, 5.341 ns)
+   * - ``west_blk`` held low in ``workload``: no block starts or ends,
+       and the run waits for one
+     - the core bound, 5,100
+     - core cycle 5,265, 5,300, 5,225
+   * - ``apb_ready`` held low in ``workload``: the first transfer never
+       ends
+     - the ``pclk`` bound, 180, which comes before the transfer's limit
+     - core cycle 914, 1,096, 690
+   * - ``apb_ready`` held low in ``registers``
+     - the transfer's limit of 200 ``pclk`` cycles, which comes before the
+       run's bound of 1,920
+     - core cycle 1,082, 1,297, 815
+   * - ``pclk`` stopped in the first access phase of ``workload``: neither
+       count moves
+     - the time bound: 4,805.1, 4,125.3 and 30,839.1 ns
+     - core cycle 6,073, 6,229, 5,813
+
+Before this scheme the run had one bound in core cycles. The
+``core_reset`` run, which ``pclk`` paces, took 12,848 core cycles at
+801 ps and 14,544 at 667.7 ps against its 14,000, so it stopped at the
+grade's period (release 1.2, run 033). With the new bounds every log line
+of all 27 runs is the same as before, apart from the ``WATCHDOG`` line,
+and the grade's ``core_reset`` run ends with ``BENCH PASS``.
 
 Runs
 ----
@@ -301,19 +378,19 @@ seen to fail once on a bad input.
        fails a run. It prints the runs that catch each gate.
      - The same check with only the ``core_reset`` run, which passes with
        the clip level gate and the readback copy gate held at 0 (run 025).
-   * - ``make bench-watchdog``
-     - Runs the testbench's nine runs on the grade's RTL at 667.7 ps in the
-       four-state simulator, with ``tests/bench/watchdog_raise.sv`` bound
-       into the testbench. That module forces the core_reset run's watchdog
-       to the count given as ``+watchdog=`` (17,000) and changes nothing
-       else. The core_reset run is paced by ``pclk`` and takes 14,544 core
-       cycles at the grade's period, against its own watchdog of 14,000
-       (run 033). The grade's ``make enable-faults`` takes the same file
-       and plusarg. The locked testbench is not changed, and ``make
-       bench-sim`` on the grade still fails on that run.
-     - ``make bench-watchdog-fault`` gives 14,000: the core_reset run
-       stopped on its watchdog and the check failed, which the fault
-       target requires.
+   * - ``make bench-bounds``
+     - Reads the ``WATCHDOG`` line of each four-state run on all three
+       levels and fails when a use passes 80% of its bound, or a line is
+       missing, does not parse or belongs to a run that failed.
+     - Copies of the logs with one use raised to 86.3%, one line removed
+       and one misspelt: it failed on each of the three.
+   * - ``make bench-hang``
+     - Hangs four runs at each level's periods (Testbench watchdogs) and
+       fails unless each ends on the ``BENCH FAIL`` line of its own
+       watchdog, with no ``BENCH PASS``.
+     - The testbench of release 1.2, with its one bound in core cycles:
+       three of the four cases failed on ASAP7 (the run went on to its
+       12,000 core cycles, or stopped on the transfer's limit).
    * - Floorplan check
      - Holds the placed design to the frozen outline, 58% utilization
        before the tree, 1.2 tall to 1 wide, the SLVT share on ASAP7, the
