@@ -173,9 +173,9 @@ period (667.7 ps) and the crossing bound, and were found right.
      - The grade's constraints hold no multicycle path (their only
        exceptions are the reset ports' and the APB crossings' bounds of
        one core period); sign-off's slack and exceptions checks passed on
-       them in run 034, and the locked testbench passes on the 1.248 GHz
-       levels and, with the core_reset run's watchdog raised, on the grade
-       (``make bench-watchdog``)
+       them in runs 037 and 038, and the testbench, its watchdogs bound
+       by the clock that paces each run, passes on all three levels there
+       (sign-off's bench, gatesim, coverage and mutants at 667.7 ps)
    * - S2
      - The budget took the 520 ps to which the stages were sized, but that
        was gates alone at 1.248 GHz. At 667.7 ps about 520 ps is left for
@@ -186,7 +186,8 @@ period (667.7 ps) and the crossing bound, and were found right.
        listed by stage and cause before any change, and the RTL is
        synthesized for the grade's own period.
      - Run 030 (the list, and the placed timing at SS of each change),
-       run 033 (the threshold swaps that closed the last paths)
+       run 033 (the threshold swaps that closed the last paths), runs 037
+       and 038 (sign-off's slack check on the same layout: +1.3 ps)
    * - S3
      - Scaled by power, the static drop reaches about 1.45% on the single
        block and 1.64% at the worst instance of a row of four, against
@@ -197,7 +198,8 @@ period (667.7 ps) and the crossing bound, and were found right.
        scaled by 1.25, clear of the pins and the trunk, and insertion and
        pin access are measured again.
      - Run 032, ``make ir-row`` and sign-off's ir check on the grade
-       (run 034: 0.87%), ``make clocks`` (insertion 289 ps at SS)
+       (runs 034, 037 and 038: 0.87%; row 0.88% in run 038), ``make
+       clocks`` (insertion 289 ps at SS, runs 034 and 038)
    * - S4
      - The two-instance check read the flat setup 23.7 ps below sign-off's
        single-block figure in the layout tool's timer, a term never traced.
@@ -206,7 +208,8 @@ period (667.7 ps) and the crossing bound, and were found right.
      - high
      - The term is traced on release 1.1's layout with an OpenSTA reading
        beside it, before the grade's pair is judged.
-     - Run 029, ``make pair`` on both ASAP7 levels (run 034)
+     - Run 029, ``make pair`` on both ASAP7 levels (runs 034, 037 and
+       038)
    * - S5
      - The stream paths were given 324 ps inside the block, but the east
        output path of one instance and the west input path of the next
@@ -215,5 +218,6 @@ period (667.7 ps) and the crossing bound, and were found right.
      - Both stream paths stay under the neighbour's assumed 320 ps, and
        the integration notes give the pair's measured link slack as the
        allowance for skew between neighbouring ``clk`` pins.
-     - ``make pair`` on the grade (run 034: link setup +287.0 ps at SS),
+     - ``make pair`` on the grade (runs 034 and 038: link setup +287.0 ps
+       at SS),
        link slack in the integration notes, Speed grades

@@ -10,9 +10,11 @@ abutted edge. Everything that you see at the ports is specified in the
 Interface specification. These notes cover what you need to place, power,
 clock, time, reset and test the block on a chip, and what it leaves to the
 chip. Figures are from the release run of
-release 1.2 (run 035: ``make signoff RELEASE=1``, ``make handoff``,
+release 1.2.1 (run 038: ``make signoff RELEASE=1``, ``make handoff``,
 ``make ir-row`` and ``make power-handset`` in a clean checkout), unless a
-row names another run. The ASAP7 block comes in two grades, 1.248 GHz
+row names another run. Every hand-off file of release 1.2.1 equals
+release 1.2's (run 035) byte for byte, so the figures of either run stand
+for both. The ASAP7 block comes in two grades, 1.248 GHz
 and 1.4976 GHz; a figure given once for ASAP7 is the 1.248 GHz block's,
 and Speed grades gives the grade's.
 
@@ -112,11 +114,11 @@ also lists SLVT implant obstructions, which the 1.248 GHz view has none
 of. Both grades name the macro and its Liberty cell ``sts_corr``, so one
 chip library holds one grade at a time.
 
-The grade is built and checked like the other two levels but is not
-signed off: sign-off ends OPEN on the locked testbench's core_reset run,
-which stops on its 14,000-cycle watchdog at this period and fails no
-other check (see the README). Timing, power, IR drop, DRC, LVS and the
-pair pass.
+The grade is built and checked like the other two levels and is signed
+off from release 1.2.1 on: sign-off gives SIGNOFF PASS under the release
+bars (run 038), with the same layout as release 1.2, which handed it off
+unsigned because the testbench's core_reset run stopped on a watchdog
+counted in core cycles at this period (see the README).
 
 .. list-table:: How the grade differs (run 034; Liberty from ``views/``)
    :header-rows: 1
@@ -387,8 +389,8 @@ Hand-off views
 ``make handoff`` puts the views of each level into
 ``build/handoff/<level>/`` (``asap7``, ``asap7_1g5`` for the 1.4976 GHz
 grade, ``ihp``) with a list of their SHA-256 sums (``SHA256SUMS``); run
-035 records the sums of release 1.2, run 027 those of release 1.1 and run
-022 those of release 1.0.
+038 records the sums of release 1.2.1 (the same as release 1.2's in run
+035), run 027 those of release 1.1 and run 022 those of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -458,7 +460,7 @@ while the file is read (an object that matches nothing), on any
 unconstrained endpoint, unclocked register, loop or clock conflict that
 ``check_setup`` finds, and on any difference between the constraints
 that the fresh session holds and those that the layout session held.
-In run 035 all six files read with no warning and no fault, and their
+In run 038 all six files read with no warning and no fault, and their
 constraints equalled the layout session's line for line. The fresh
 session's worst slack was:
 
@@ -681,7 +683,7 @@ tree to every scan flop and clock gate and the capture cycle are both timed
 at the shift period. ``make scan-enable`` reports the worst paths from
 ``scan_en``, which reaches 8,220 scan flops and clock gates (on ASAP7
 through an input buffer, with a buffer of its own ahead of the flops at
-the root of its tree): in run 035 its worst hold slack was +56.7 ps at the slow corner
+the root of its tree): in runs 035 and 038 its worst hold slack was +56.7 ps at the slow corner
 and +17.2 ps at the fast one on ASAP7, +50.7 ps and +19.3 ps on the
 grade, and +0.494 ns and +0.170 ns on IHP. The chains are stitched
 by location after the first global placement. On ASAP7, once a chain

@@ -898,3 +898,10 @@ against release 1.1, on the workload at the typical corner, ASAP7 first.
        incoming valid flags.
      - 110 flops of 0.22 mW, loaded on every cycle.
      - 4 clock gates. Saved 0.21 mW and 0.97 mW.
+
+Release 1.2.1 changes no RTL, constraint, flow setting or outline. Its
+only change to what is built or simulated is the testbench's watchdogs,
+which now count each run's stretches in the cycles of the clock that
+paces them (verification plan, Testbench watchdogs). The routed layouts
+and every hand-off file of all three levels equal release 1.2's byte for
+byte (runs 037 and 038).

@@ -87,3 +87,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7,037_record,532c36d,signoff,0.024624,0,0.005984,0,0,5663.8,-,make signoff RECORD=1; SIGNOFF PASS; power 8.766 mW; utilization 56.36%; 36 of 36 steps
 2026-12-23,ihp,037_record,532c36d,signoff,0.444459,0,0.065204,0,0,858162,-,make signoff RECORD=1; SIGNOFF PASS; power 35.24 mW; utilization 55.62%
 2026-12-23,asap7_1g5,037_record,532c36d,signoff,0.001265,0,0.003433,0,0,5758.2,-,make signoff RECORD=1; SIGNOFF PASS with the watchdogs bound by pacing; coverage 99.8% lines; mutants 30/30 and 20/20; power 10.531 mW; utilization 57.29%
+2026-12-23,asap7,038_release,da7dd7d,signoff,0.024624,0,0.005984,0,0,5663.8,34373,release 1.2.1 in a clean clone with make signoff RELEASE=1 (36 of 36 steps); SIGNOFF PASS; ir row worst 1.22%; handset 7.61 mW; hand-off read 2 of 2; hand-off files equal release 1.2
+2026-12-23,ihp,038_release,da7dd7d,signoff,0.444459,0,0.065204,0,0,858162,45720,release 1.2.1 in a clean clone with make signoff RELEASE=1; SIGNOFF PASS; hand-off read 2 of 2; hand-off files equal release 1.2
+2026-12-23,asap7_1g5,038_release,da7dd7d,signoff,0.001265,0,0.003433,0,0,5758.2,35218,release 1.2.1 in a clean clone; SIGNOFF PASS under the release bars (first time for the grade); ir row worst 0.88%; handset 9.26 mW; hand-off read 2 of 2; hand-off files equal release 1.2
