@@ -90,3 +90,4 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,asap7,038_release,da7dd7d,signoff,0.024624,0,0.005984,0,0,5663.8,34373,release 1.2.1 in a clean clone with make signoff RELEASE=1 (36 of 36 steps); SIGNOFF PASS; ir row worst 1.22%; handset 7.61 mW; hand-off read 2 of 2; hand-off files equal release 1.2
 2026-12-23,ihp,038_release,da7dd7d,signoff,0.444459,0,0.065204,0,0,858162,45720,release 1.2.1 in a clean clone with make signoff RELEASE=1; SIGNOFF PASS; hand-off read 2 of 2; hand-off files equal release 1.2
 2026-12-23,asap7_1g5,038_release,da7dd7d,signoff,0.001265,0,0.003433,0,0,5758.2,35218,release 1.2.1 in a clean clone; SIGNOFF PASS under the release bars (first time for the grade); ir row worst 0.88%; handset 9.26 mW; hand-off read 2 of 2; hand-off files equal release 1.2
+2026-12-23,asap7,039_hang_verilator,bf278a6,bench,-,-,-,-,-,-,-,twelve hung runs by hand in Verilator at the three levels' periods; each stopped on the same watchdog line as in the four-state simulator
