@@ -210,6 +210,10 @@ hangs four runs at each level's periods, each of which must end on the
      - the time bound: 4,805.1, 4,125.3 and 30,839.1 ns
      - core cycle 6,073, 6,229, 5,813
 
+The check uses the four-state simulator. The same twelve hung runs, made
+once by hand in Verilator, which sign-off's bench uses, stopped on the
+same lines (run 039).
+
 Before this scheme the run had one bound in core cycles. The
 ``core_reset`` run, which ``pclk`` paces, took 12,848 core cycles at
 801 ps and 14,544 at 667.7 ps against its 14,000, so it stopped at the
