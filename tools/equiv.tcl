@@ -1,6 +1,9 @@
 # Equivalence of the stitched netlist with the RTL
 
-lassign $argv kit build_dir
+lassign $argv kit build_dir netlist_file
+if {$netlist_file eq ""} {
+  set netlist_file [file join $build_dir 3_2_scan_stitch.v]
+}
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 source $flow_dir/design.tcl
 source $flow_dir/$kit.tcl
@@ -22,7 +25,7 @@ exec $::env(GATESYN) ref --top $top -G TAPS=$taps {*}$lib_words --remove-port sc
   {*}$::env(RTL_FILES) >@ stdout 2>@ stderr
 
 # Copy the netlist without the scan outputs
-set file [open $build_dir/3_2_scan_stitch.v]
+set file [open $netlist_file]
 set netlist [read $file]
 close $file
 set before [string length $netlist]
@@ -39,8 +42,12 @@ puts -nonewline $file $netlist
 close $file
 puts "equiv: netlist copy without scan_out ([expr {$before - [string length $netlist]}] characters fewer)"
 
-# Take the synthesis stages as hints
-file copy $build_dir/synth_stages $work/in/stages
+# Take the synthesis stages as hints, where the build has them
+set hints {}
+if {[file isdirectory $build_dir/synth_stages]} {
+  file copy $build_dir/synth_stages $work/in/stages
+  set hints "hints: \['in/stages'\]\n"
+}
 
 # Write the job
 set boxes {}
@@ -64,7 +71,7 @@ puts $job "coarse_cells: true"
 puts $job "clock: \['clk', 'pclk'\]"
 puts $job "control_rule: off"
 puts $job "constants: {scan_en: 0}"
-puts $job "hints: \['in/stages'\]"
+puts -nonewline $job $hints
 puts -nonewline $job $ignored
 puts $job "threads: $::env(THREADS)"
 puts $job "budget_wall_s: 3600"

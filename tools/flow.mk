@@ -17,9 +17,9 @@ layout_run = KIT=$(1) BUILD_DIR=$(BUILD)/$(1) SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FIL
   $(LAYPNR) -no_splash -exit -threads $(THREADS) flow/$(2).tcl >$(BUILD)/$(1)/logs/$(2).log 2>&1 \
   || { grep -E '^(FLOW:|\[ERROR|Error)' $(BUILD)/$(1)/logs/$(2).log | tail -30; exit 1; }
 
-# equivalence of kit $(1)'s stitched netlist with the RTL
+# equivalence of kit $(1)'s stitched netlist with the RTL, or of the netlist $(3) with working folder $(2)
 equiv_run = RTL_FILES="$(RTL_$(1))" GATESYN=$(GATESYN) EQCHECK=$(EQCHECK) THREADS=$(THREADS) \
-  tclsh tools/equiv.tcl $(1) $(BUILD)/$(1)
+  tclsh tools/equiv.tcl $(1) $(or $(2),$(BUILD)/$(1)) $(3)
 
 # simulator for the project's own checks: the top module, then -f and a file list
 POPPY ?= poppy
