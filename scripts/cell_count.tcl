@@ -49,6 +49,11 @@ set steps {
   6_2_final final
 }
 
+# An ECO level counts its start, the base level's final layout, and its own
+if {[info exists ::env(ECO_START_DEF)]} {
+  set steps [list $::env(ECO_START_DEF) "start of the ECO" 6_2_final "after the ECO"]
+}
+
 # Class of a placed cell, from the name that its step gave it
 # Fill, decap, taps and end caps are physical cells, which the placed count leaves out.
 proc cell_class {name master} {
@@ -64,6 +69,7 @@ proc cell_class {name master} {
     fanout* repair max_* repair load* repair wire* repair
     ANTENNA* antenna
     tie_* tie
+    eco_result_* eco
   } {
     if {[string match $pattern $name]} {
       return $class
@@ -118,7 +124,7 @@ proc count_def {file} {
   return $counts
 }
 
-set classes {synthesized tie port repair clock hold antenna}
+set classes {synthesized tie port repair clock hold antenna eco}
 set columns [concat step placed area $classes flops scan_flops clock_gates]
 set output [open $out_file w]
 puts $output "# placed cells after each layout step of $kit, by the class of their names"
@@ -126,6 +132,10 @@ puts $output [join $columns ,]
 set previous ""
 foreach {stage title} $steps {
   set file $build_dir/$stage.def
+  if {[file extension $stage] eq ".def"} {
+    set file $stage
+    set stage start
+  }
   if {![file readable $file]} {
     error "missing $file"
   }

@@ -198,7 +198,7 @@ try {
   set die [$block getDieArea]
   set core [$block getCoreArea]
 
-  # Utilization: placed cells, taps included, over the core
+  # Utilization: placed cells, taps included and fillers left out, over the core
   # The tree and repair still add cells, so the placed figure may lie below 58% by up to the plan's growth
   # (24% on ASAP7, 20% on IHP), and never above it.
   set growth [dict get {asap7 1.24 ihp 1.20} $platform]
@@ -207,7 +207,9 @@ try {
   set unplaced {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    if {[$master getType] ne "CORE_SPACER"} {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
     if {![$inst isPlaced]} {
       lappend unplaced [$inst getName]
     }
@@ -442,6 +444,7 @@ try {
   }
   set high_wires {}
   set signal_wires 0
+  set decoder [odb::dbWireDecoder]
   foreach net [$block getNets] {
     set supply [expr {[$net getSigType] in {POWER GROUND}}]
     set limit [expr {$supply ? $supply_level : $top_level}]
@@ -464,8 +467,15 @@ try {
     set wire [$net getWire]
     if {$wire ne "NULL" && !$supply} {
       incr signal_wires
-      foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
+      $decoder begin $wire
+      while {[set step [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$step == $odb::dbWireDecoder_TECH_VIA} {
+          set layer [[$decoder getTechVia] getTopLayer]
+        } elseif {$step == $odb::dbWireDecoder_VIA} {
+          set layer [[$decoder getVia] getTopLayer]
+        } else {
+          set layer [$decoder getLayer]
+        }
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
           lappend high_wires "[$net getName] ([$layer getName])"
           break

@@ -3,6 +3,11 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 set pair_dir [file normalize [file join [file dirname [info script]] .. pair]]
 set kit $::env(KIT)
+# An ECO level reads the two-instance constraints of its base level
+set pair_level $kit
+if {[info exists ::env(PAIR_LEVEL)]} {
+  set pair_level $::env(PAIR_LEVEL)
+}
 set mode $::env(MODE)
 set out_dir $::env(OUT_DIR)
 source $flow_dir/design.tcl
@@ -54,9 +59,9 @@ switch $mode {
     }
     read_verilog $pair_dir/${top}_pair.v
     link_design ${top}_pair
-    read_sdc $pair_dir/${top}_pair_$kit.sdc
+    read_sdc $pair_dir/${top}_pair_$pair_level.sdc
     if {$mode eq "flat"} {
-      read_sdc $pair_dir/${top}_pair_${kit}_inside.sdc
+      read_sdc $pair_dir/${top}_pair_${pair_level}_inside.sdc
       foreach instance {u_0 u_1} {
         read_spef -path $instance $::env(SPEF_FILE)
       }
