@@ -9,6 +9,13 @@ KIT_asap7_1g5 := asap7
 $(foreach level,$(LEVELS),$(eval SETTINGS_$(level) := $(sort flow/$(KIT_$(level)).tcl flow/$(level).tcl)))
 BUILD := build
 
+# ECO levels, each patched on the routed database of its base level, whose name it extends
+ECO_LEVELS := asap7_eco ihp_eco asap7_1g5_eco
+$(foreach level,$(ECO_LEVELS),$(eval BASE_$(level) := $(patsubst %_eco,%,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval KIT_$(level) := $(KIT_$(BASE_$(level)))))
+$(foreach level,$(ECO_LEVELS),$(eval SETTINGS_$(level) := $(sort $(SETTINGS_$(BASE_$(level))) flow/$(level).tcl)))
+ALL_LEVELS := $(LEVELS) $(ECO_LEVELS)
+
 include tools/flow.mk
 include tools/timer.mk
 
@@ -19,6 +26,8 @@ RTL_ihp := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
 RTL_asap7_1g5 := $(RTL_asap7)
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/sts_corr_$(level)_func.sdc))
 $(foreach level,$(LEVELS),$(eval SHIFT_SDC_$(level) ?= constraints/sts_corr_$(level)_shift.sdc))
+$(foreach level,$(ECO_LEVELS),$(eval SDC_$(level) ?= $(SDC_$(BASE_$(level)))))
+$(foreach level,$(ECO_LEVELS),$(eval SHIFT_SDC_$(level) ?= $(SHIFT_SDC_$(BASE_$(level)))))
 
 # steps of each stage, in order
 STEPS_floorplan := 2_1_floorplan:floorplan 2_2_pins:pins 2_3_pdn:pdn 2_4_scan_swap:scan_swap

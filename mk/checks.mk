@@ -8,9 +8,9 @@ CHECK_THREADS ?= 4
 require_simulator = $(if $(strip $(SIMULATOR)),,$(error no simulator command: the tool setup in tools/ must set SIMULATOR))
 
 # Latest netlist of each level's layout, and the chains stitched into it
-$(foreach level,$(LEVELS),$(eval LAYOUT_NETLIST_$(level) ?= \
+$(foreach level,$(ALL_LEVELS),$(eval LAYOUT_NETLIST_$(level) ?= \
   $$(firstword $$(wildcard $(BUILD)/$(level)/6_2_final.v) $(BUILD)/$(level)/3_2_scan_stitch.v)))
-$(foreach level,$(LEVELS),$(eval CHAIN_FILE_$(level) ?= $(BUILD)/$(level)/scan_chains.txt))
+$(foreach level,$(ALL_LEVELS),$(eval CHAIN_FILE_$(level) ?= $(BUILD)/$(level)/scan_chains.txt))
 
 .PHONY: checks scan-shift reset-xcheck reset-xcheck-layout bench-sim enable-faults
 checks: scan-shift reset-xcheck bench-sim enable-faults
@@ -34,17 +34,20 @@ $(CHECKS)/cells/$(1).f: mk/checks.mk
 	done
 	@mv $$@.new $$@
 endef
-$(foreach level,$(LEVELS),$(if $(filter asap7,$(KIT_$(level))),$(eval $(call asap7_cell_rules,$(level)))))
+$(foreach level,$(ALL_LEVELS),$(if $(filter asap7,$(KIT_$(level))),$(eval $(call asap7_cell_rules,$(level)))))
 
-$(CHECKS)/cells/ihp.f: mk/checks.mk
+define ihp_cell_rules
+$(CHECKS)/cells/$(1).f: mk/checks.mk
 	@mkdir -p $(CHECKS)/cells
 	@for model in $(IHP_CELL_MODELS)/sg13g2_udp.v $(IHP_CELL_MODELS)/sg13g2_stdcell.v; do \
-	  test -r $$model || { echo "missing $$model"; exit 1; }; \
-	  echo $$model; \
-	done >$@
+	  test -r $$$$model || { echo "missing $$$$model"; exit 1; }; \
+	  echo $$$$model; \
+	done >$$@
+endef
+$(foreach level,$(ALL_LEVELS),$(if $(filter ihp,$(KIT_$(level))),$(eval $(call ihp_cell_rules,$(level)))))
 
 # Scan shift through every chain of the layout's netlist
-scan-shift: $(addprefix scan-shift-,$(LEVELS))
+scan-shift: $(addprefix scan-shift-,$(ALL_LEVELS))
 define scan_shift_rules
 scan-shift-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -52,11 +55,11 @@ scan-shift-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/cells/$(1).f $(CHECKS)/scan_shift/$(1)
 .PHONY: scan-shift-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call scan_shift_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call scan_shift_rules,$(level))))
 
 # Four-state reset on the RTL and the synthesized netlist of each level
-reset-xcheck: $(foreach level,$(LEVELS),reset-xcheck-$(level)-rtl reset-xcheck-$(level)-synth)
-reset-xcheck-layout: $(addprefix reset-xcheck-layout-,$(LEVELS))
+reset-xcheck: $(foreach level,$(ALL_LEVELS),reset-xcheck-$(level)-rtl reset-xcheck-$(level)-synth)
+reset-xcheck-layout: $(addprefix reset-xcheck-layout-,$(ALL_LEVELS))
 define reset_xcheck_rules
 reset-xcheck-$(1)-rtl: $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -74,10 +77,10 @@ reset-xcheck-layout-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/reset_xcheck/$(1)_layout $$(LAYOUT_NETLIST_$(1))
 .PHONY: reset-xcheck-$(1)-rtl reset-xcheck-$(1)-synth reset-xcheck-layout-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call reset_xcheck_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call reset_xcheck_rules,$(level))))
 
 # Testbench runs on the RTL of each level in the four-state simulator
-bench-sim: $(addprefix bench-sim-,$(LEVELS))
+bench-sim: $(addprefix bench-sim-,$(ALL_LEVELS))
 define bench_sim_rules
 bench-sim-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -85,17 +88,18 @@ bench-sim-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/bench_sim/$(1) designs/sts_corr_$(1).json
 .PHONY: bench-sim-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call bench_sim_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call bench_sim_rules,$(level))))
 
 # Each testbench run's use of its watchdog bounds at the periods of every level, from the logs of bench-sim: no use
 # may pass 80% of its bound. BENCH_BOUNDS_RST=FILE also writes the table for the verification plan.
 .PHONY: bench-bounds
 bench-bounds: bench-sim
 	@python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS) $(if $(BENCH_BOUNDS_RST),--rst $(BENCH_BOUNDS_RST))
+	@python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS) $(if $(ECO_BENCH_BOUNDS_RST),--rst $(ECO_BENCH_BOUNDS_RST))
 
 # Hung runs at each level's periods, each of which must stop on the watchdog that its pacing names
 .PHONY: bench-hang
-bench-hang: $(addprefix bench-hang-,$(LEVELS))
+bench-hang: $(addprefix bench-hang-,$(ALL_LEVELS))
 define bench_hang_rules
 bench-hang-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -104,10 +108,10 @@ bench-hang-$(1): $(CHECKS)/cells/$(1).f
 	  designs/sts_corr_$(1).json
 .PHONY: bench-hang-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call bench_hang_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call bench_hang_rules,$(level))))
 
 # Each clock gate's enable held at 0 against the testbench, in the four-state simulator
-enable-faults: $(addprefix enable-faults-,$(LEVELS))
+enable-faults: $(addprefix enable-faults-,$(ALL_LEVELS))
 define enable_faults_rules
 enable-faults-$(1): $(CHECKS)/cells/$(1).f
 	$$(require_simulator)
@@ -115,7 +119,7 @@ enable-faults-$(1): $(CHECKS)/cells/$(1).f
 	  $(CHECKS)/enable_faults/$(1) designs/sts_corr_$(1).json $$(if $$(ENABLE_RUNS),--runs $$(ENABLE_RUNS))
 .PHONY: enable-faults-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call enable_faults_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call enable_faults_rules,$(level))))
 
 # Block views and the two-instance timing, from each level's routed database
 VIEWS_DIR := $(CHECKS)/views
@@ -123,14 +127,17 @@ PAIR_DIR := $(CHECKS)/pair
 VIEW_CORNERS_asap7 := ss tt ff
 VIEW_CORNERS_ihp := slow typ fast
 VIEW_CORNERS_asap7_1g5 := $(VIEW_CORNERS_asap7)
-$(foreach level,$(LEVELS),$(eval FINAL_DB_$(level) ?= $(BUILD)/$(level)/6_2_final.odb))
-$(foreach level,$(LEVELS),$(eval FINAL_SPEF_$(level) ?= $(BUILD)/$(level)/6_2_final.spef))
-$(foreach level,$(LEVELS),$(eval FINAL_NETLIST_$(level) ?= $(BUILD)/$(level)/6_2_final.v))
+$(foreach level,$(ECO_LEVELS),$(eval VIEW_CORNERS_$(level) := $(VIEW_CORNERS_$(BASE_$(level)))))
+# Name under which the two-instance files of pair/ know a level: an ECO level has its base level's
+$(foreach level,$(ALL_LEVELS),$(eval PAIR_LEVEL_$(level) := $(or $(BASE_$(level)),$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval FINAL_DB_$(level) ?= $(BUILD)/$(level)/6_2_final.odb))
+$(foreach level,$(ALL_LEVELS),$(eval FINAL_SPEF_$(level) ?= $(BUILD)/$(level)/6_2_final.spef))
+$(foreach level,$(ALL_LEVELS),$(eval FINAL_NETLIST_$(level) ?= $(BUILD)/$(level)/6_2_final.v))
 
 .PHONY: views views-commit pair
-views: $(addprefix views-,$(LEVELS))
-views-commit: $(addprefix views-commit-,$(LEVELS))
-pair: $(addprefix pair-,$(LEVELS))
+views: $(addprefix views-,$(ALL_LEVELS))
+views-commit: $(addprefix views-commit-,$(ALL_LEVELS))
+pair: $(addprefix pair-,$(ALL_LEVELS))
 
 # One layout session of script $(1) for level $(2), logged to $(3), with the settings $(4)
 check_session = @mkdir -p $(dir $(3)) && KIT=$(2) $(4) \
@@ -143,11 +150,11 @@ $(VIEWS_DIR)/$(1)/sts_corr.lef: $(FINAL_DB_$(1)) scripts/views.tcl
 	$$(call check_session,scripts/views.tcl,$(1),$(VIEWS_DIR)/$(1)/logs/lef.log,\
 	  VIEW=lef DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(VIEWS_DIR)/$(1))
 
-$(VIEWS_DIR)/$(1)/sts_corr_%.lib: $(FINAL_DB_$(1)) scripts/views.tcl pair/corners.tcl constraints/sts_corr_$(1)_func.sdc \
+$(VIEWS_DIR)/$(1)/sts_corr_%.lib: $(FINAL_DB_$(1)) scripts/views.tcl pair/corners.tcl $(SDC_$(1)) \
     $(TIMER_SETTINGS)
 	@echo "$(1): Liberty view at $$*"
 	$$(call check_session,scripts/views.tcl,$(1),$(VIEWS_DIR)/$(1)/logs/$$*.log,\
-	  VIEW=$$* DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(VIEWS_DIR)/$(1) SDC_FILE=constraints/sts_corr_$(1)_func.sdc \
+	  VIEW=$$* DB_FILE=$(FINAL_DB_$(1)) OUT_DIR=$(VIEWS_DIR)/$(1) SDC_FILE=$(SDC_$(1)) \
 	  SPEF_FILE=$(FINAL_SPEF_$(1)) TIMER_SETTINGS=$(TIMER_SETTINGS))
 
 views-$(1): $(VIEWS_DIR)/$(1)/sts_corr.lef $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib)
@@ -159,30 +166,31 @@ views-commit-$(1): views-$(1)
 	cp $(VIEWS_DIR)/$(1)/sts_corr.lef $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib) views/$(1)/
 .PHONY: views-commit-$(1)
 
-$(PAIR_DIR)/$(1)/slack_flat_%.txt: $(FINAL_DB_$(1)) scripts/pair_compare.tcl pair/sts_corr_pair.v pair/sts_corr_pair_$(1).sdc \
-    pair/sts_corr_pair_$(1)_inside.sdc pair/corners.tcl $(TIMER_SETTINGS)
+$(PAIR_DIR)/$(1)/slack_flat_%.txt: $(FINAL_DB_$(1)) scripts/pair_compare.tcl pair/sts_corr_pair.v \
+    pair/sts_corr_pair_$(PAIR_LEVEL_$(1)).sdc pair/sts_corr_pair_$(PAIR_LEVEL_$(1))_inside.sdc pair/corners.tcl $(TIMER_SETTINGS)
 	@echo "$(1): flat timing of two instances at $$*"
 	$$(call check_session,scripts/pair_compare.tcl,$(1),$(PAIR_DIR)/$(1)/logs/flat_$$*.log,\
 	  MODE=flat CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) NETLIST_FILE=$(FINAL_NETLIST_$(1)) SPEF_FILE=$(FINAL_SPEF_$(1)) \
-	  TIMER_SETTINGS=$(TIMER_SETTINGS))
+	  PAIR_LEVEL=$(PAIR_LEVEL_$(1)) TIMER_SETTINGS=$(TIMER_SETTINGS))
 
 $(PAIR_DIR)/$(1)/slack_model_%.txt: $(VIEWS_DIR)/$(1)/sts_corr_%.lib scripts/pair_compare.tcl pair/sts_corr_pair.v \
-    pair/sts_corr_pair_$(1).sdc pair/corners.tcl $(TIMER_SETTINGS)
+    pair/sts_corr_pair_$(PAIR_LEVEL_$(1)).sdc pair/corners.tcl $(TIMER_SETTINGS)
 	@echo "$(1): timing of two instances from the Liberty view at $$*"
 	$$(call check_session,scripts/pair_compare.tcl,$(1),$(PAIR_DIR)/$(1)/logs/model_$$*.log,\
-	  MODE=model CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) TIMER_SETTINGS=$(TIMER_SETTINGS))
+	  MODE=model CORNER=$$* OUT_DIR=$(PAIR_DIR)/$(1) VIEW_DIR=$(VIEWS_DIR)/$(1) PAIR_LEVEL=$(PAIR_LEVEL_$(1)) \
+	  TIMER_SETTINGS=$(TIMER_SETTINGS))
 
 pair-$(1): $(foreach corner,$(VIEW_CORNERS_$(1)),$(PAIR_DIR)/$(1)/slack_flat_$(corner).txt $(PAIR_DIR)/$(1)/slack_model_$(corner).txt)
 	@KIT=$(1) MODE=compare OUT_DIR=$(PAIR_DIR)/$(1) $(LAYOUT_SESSION) 1 scripts/pair_compare.tcl \
 	  >$(PAIR_DIR)/$(1)/logs/compare.log 2>&1; status=$$$$?; grep -E '^PAIR' $(PAIR_DIR)/$(1)/logs/compare.log; exit $$$$status
 .PHONY: pair-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call view_rules,$(level))))
 
 # Scan enable paths in the shift mode on the routed layout, one session a corner
 SCAN_ENABLE_DIR := $(CHECKS)/scan_enable
 .PHONY: scan-enable
-scan-enable: $(addprefix scan-enable-,$(LEVELS))
+scan-enable: $(addprefix scan-enable-,$(ALL_LEVELS))
 define scan_enable_rules
 scan-enable-$(1): $(FINAL_DB_$(1)) scripts/scan_enable.tcl $(SHIFT_SDC_$(1))
 	@mkdir -p $(SCAN_ENABLE_DIR)
@@ -193,16 +201,17 @@ scan-enable-$(1): $(FINAL_DB_$(1)) scripts/scan_enable.tcl $(SHIFT_SDC_$(1))
 	done; exit $$$$failed
 .PHONY: scan-enable-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call scan_enable_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call scan_enable_rules,$(level))))
 
 # Placed cells after each layout step
 CELL_COUNT_DIR := $(CHECKS)/cell_count
 .PHONY: cell-count
-cell-count: $(addprefix cell-count-,$(LEVELS))
+cell-count: $(addprefix cell-count-,$(ALL_LEVELS))
 define cell_count_rules
 cell-count-$(1): $(FINAL_DB_$(1)) scripts/cell_count.tcl
 	@mkdir -p $(CELL_COUNT_DIR)
-	@tclsh scripts/cell_count.tcl $(1) $(BUILD)/$(1) $(CELL_COUNT_DIR)/$(1).csv | grep -v counting
+	@$(if $(BASE_$(1)),ECO_START_DEF=$(BUILD)/$(BASE_$(1))/6_2_final.def) \
+	  tclsh scripts/cell_count.tcl $(1) $(BUILD)/$(1) $(CELL_COUNT_DIR)/$(1).csv | grep -v counting
 .PHONY: cell-count-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call cell_count_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call cell_count_rules,$(level))))

@@ -9,7 +9,10 @@ CI_JOBS ?= 6
 # Every step of every level, none of them a file
 CI_STEPS := $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-place-$(level) ci-equiv-$(level) ci-early-$(level) ci-floorplan-$(level)) \
   $(foreach level,$(CI_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level) ci-bench-hang-$(level)) \
-  ci-bench-bounds ci-pin-compat
+  ci-bench-bounds ci-pin-compat ci-eco-sources \
+  $(foreach level,$(ECO_LEVELS),ci-function-$(level) ci-eco-$(level)) \
+  $(foreach level,$(ECO_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level) ci-bench-hang-$(level)) \
+  ci-bench-bounds-eco
 .SECONDARY: $(CI_STEPS)
 
 # Run one step into its log and record PASS or FAIL, so that make goes on with the others
@@ -75,6 +78,25 @@ ci-early-%: ci-place-%
 ci-floorplan-%: ci-place-%
 	$(call ci_step,KIT=$* DEF_FILE=$(BUILD)/$*/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$*/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 
-# Committed LEF views of the two ASAP7 grades, and the check on faulty copies
+# Committed LEF views of the two ASAP7 grades and of their ECO levels, and the check on faulty copies
 ci-pin-compat:
-	$(call ci_step,$(MAKE) --no-print-directory pin-compat && $(MAKE) --no-print-directory pin-compat-faults)
+	$(call ci_step,$(MAKE) --no-print-directory pin-compat && $(MAKE) --no-print-directory pin-compat-faults \
+	  && $(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=views/asap7_eco/sts_corr.lef \
+	    PIN_COMPAT_CANDIDATE=views/asap7_1g5_eco/sts_corr.lef pin-compat)
+
+# Patched copies of the RTL, testbench and model, made once for every step of the ECO levels
+ci-eco-sources:
+	$(call ci_step,$(MAKE) --no-print-directory eco-sources)
+$(foreach level,$(ECO_LEVELS),$(eval ci-function-$(level) ci-bench-sim-$(level): ci-eco-sources))
+
+# Netlist patch on the base level's stitched layout against the patched RTL, and the constraints and taps on it
+define ci_eco_rules
+ci-eco-$(1): ci-place-$(BASE_$(1)) ci-eco-sources
+	$$(call ci_step,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(1)-patch-equiv \
+	  && signoff run signoff/sts_corr_$(1).toml --early $(BUILD)/$(1)/ci/patched.def -j $(CI_THREADS) --out $(CI_DIR)/$(1)_early)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call ci_eco_rules,$(level))))
+
+# Each run's use of its watchdog bounds on the patched testbench
+ci-bench-bounds-eco: $(foreach level,$(ECO_LEVELS),ci-bench-sim-$(level))
+	$(call ci_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS))

@@ -7,25 +7,29 @@ HANDOFF_MODES := func shift
 VIEW_CLOCK_SLEW_asap7 := 20
 VIEW_CLOCK_SLEW_ihp := 0.2
 VIEW_CLOCK_SLEW_asap7_1g5 := $(VIEW_CLOCK_SLEW_asap7)
+$(foreach level,$(ECO_LEVELS),$(eval VIEW_CLOCK_SLEW_$(level) := $(VIEW_CLOCK_SLEW_$(BASE_$(level)))))
+# Constraints of each mode
+$(foreach level,$(ALL_LEVELS),$(eval MODE_SDC_$(level)_func := $(SDC_$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval MODE_SDC_$(level)_shift := $(SHIFT_SDC_$(level))))
 
 .PHONY: handoff handoff-sdc
-handoff: $(addprefix handoff-,$(LEVELS))
-handoff-sdc: $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(level)/sts_corr_$(mode).sdc))
+handoff: $(addprefix handoff-,$(ALL_LEVELS))
+handoff-sdc: $(foreach level,$(ALL_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_CHECK_DIR)/$(level)/sts_corr_$(mode).sdc))
 
 # Stand-alone constraints of level $(1) in mode $(2), written by a timing session on the routed layout, with the
 # session's own dump of the constraints that it held beside them
 define handoff_sdc_rules
 $(HANDOFF_CHECK_DIR)/$(1)/sts_corr_$(2).sdc: $(FINAL_DB_$(1)) $(FINAL_SPEF_$(1)) scripts/handoff_sdc.tcl \
-    constraints/sts_corr_$(1)_$(2).sdc $$(SETTINGS_$(1)) flow/design.tcl
+    $(MODE_SDC_$(1)_$(2)) $$(SETTINGS_$(1)) flow/design.tcl
 	@echo "$(1): stand-alone constraints of the $(2) mode"
 	@mkdir -p $(HANDOFF_CHECK_DIR)/$(1)/logs
-	@KIT=$(1) SDC_FILE=constraints/sts_corr_$(1)_$(2).sdc OUT_FILE=$$@.part DUMP_FILE=$(HANDOFF_CHECK_DIR)/$(1)/dump_$(2).sdc \
+	@KIT=$(1) SDC_FILE=$(MODE_SDC_$(1)_$(2)) OUT_FILE=$$@.part DUMP_FILE=$(HANDOFF_CHECK_DIR)/$(1)/dump_$(2).sdc \
 	  DEF_FILE=$(BUILD)/$(1)/6_2_final.def SPEF_FILE=$(FINAL_SPEF_$(1)) \
 	  openroad -no_init -no_splash -exit scripts/handoff_sdc.tcl >$(HANDOFF_CHECK_DIR)/$(1)/logs/sdc_$(2).log 2>&1 \
 	  || { grep -E '^HANDOFF' $(HANDOFF_CHECK_DIR)/$(1)/logs/sdc_$(2).log; exit 1; }
 	@mv $$@.part $$@
 endef
-$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+$(foreach level,$(ALL_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
 
 # Timing netlist of level $(1) without filler, tap and end cap cells, and the physical netlist with them
 define handoff_netlist_rules
@@ -37,7 +41,7 @@ $(HANDOFF_CHECK_DIR)/$(1)/sts_corr.v: $(FINAL_DB_$(1)) scripts/handoff_netlist.t
 	  || { grep -E '^HANDOFF|ERROR|Error' $(HANDOFF_CHECK_DIR)/$(1)/logs/netlist.log; rm -f $$@; exit 1; }
 	@grep -E '^HANDOFF NETLIST' $(HANDOFF_CHECK_DIR)/$(1)/logs/netlist.log | sed 's/^HANDOFF NETLIST: /$(1): /'
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_netlist_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call handoff_netlist_rules,$(level))))
 
 # Read one mode's hand-off constraints of level $(1) in a fresh timing session, from the hand-off folder alone
 handoff_read = KIT=$(1) HANDOFF_FOLDER=$(HANDOFF_DIR)/$(1) HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/sts_corr_$(2).sdc \
@@ -68,19 +72,19 @@ handoff-$(1): $(BUILD)/$(1)/final.gds views-$(1) $(HANDOFF_CHECK_DIR)/$(1)/sts_c
 	if [ $$$$failed = 0 ]; then echo "$(1): hand-off views in $(HANDOFF_DIR)/$(1)"; else echo "$(1): hand-off check failed"; exit 1; fi
 .PHONY: handoff-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # Clock insertion delay that the hand-off Liberty gives at each corner, rising edge, at an ideal edge and at a slew of
 # 20 ps (ASAP7) or 0.2 ns (IHP) at the clock pin
 .PHONY: view-clock
-view-clock: $(addprefix view-clock-,$(LEVELS))
+view-clock: $(addprefix view-clock-,$(ALL_LEVELS))
 define view_clock_rules
 view-clock-$(1): views-$(1)
 	@python3 scripts/view_clock.py $(VIEW_CLOCK_SLEW_$(1)) \
 	  $(foreach corner,$(VIEW_CORNERS_$(1)),$(VIEWS_DIR)/$(1)/sts_corr_$(corner).lib)
 .PHONY: view-clock-$(1)
 endef
-$(foreach level,$(LEVELS),$(eval $(call view_clock_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call view_clock_rules,$(level))))
 
 # The read check on faulty copies of IHP's functional-mode hand-off constraints, and on the physical netlist in
 # place of the timing one: each must fail, with its reason

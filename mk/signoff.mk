@@ -28,11 +28,11 @@ endef
 
 # Steps, in order: layouts, feed points, the command on each level one at a time, then the project's own checks
 SIGNOFF_STEPS := signoff-build \
-  $(foreach level,$(LEVELS),signoff-sources-$(level)) \
-  $(foreach level,$(LEVELS),signoff-run-$(level)) \
-  $(foreach level,$(LEVELS),signoff-floorplan-$(level) signoff-clocks-$(level) signoff-scan-$(level) signoff-reset-$(level) \
+  $(foreach level,$(ALL_LEVELS),signoff-sources-$(level)) \
+  $(foreach level,$(ALL_LEVELS),signoff-run-$(level)) \
+  $(foreach level,$(ALL_LEVELS),signoff-floorplan-$(level) signoff-clocks-$(level) signoff-scan-$(level) signoff-reset-$(level) \
     signoff-bench-sim-$(level) signoff-enable-faults-$(level) signoff-pair-$(level) signoff-scan-enable-$(level) signoff-cells-$(level)) \
-  signoff-bench-bounds signoff-pin-compat
+  signoff-bench-bounds signoff-bench-bounds-eco signoff-pin-compat signoff-pin-compat-eco
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -53,12 +53,22 @@ signoff-build:
 # Each testbench run's use of its watchdog bounds at every level's periods, from the four-state testbench steps,
 # and hung runs, each stopped by its watchdog
 signoff-bench-bounds:
-	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS) && $(MAKE) --no-print-directory bench-hang)
+	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS) \
+	  && $(MAKE) --no-print-directory $(addprefix bench-hang-,$(LEVELS)))
 
-# Built LEF views of the two ASAP7 grades
+# The same on the ECO levels, whose testbench is the patched one
+signoff-bench-bounds-eco:
+	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS) \
+	  && $(MAKE) --no-print-directory $(addprefix bench-hang-,$(ECO_LEVELS)))
+
+# Built LEF views of the two ASAP7 grades, and of their ECO levels
 signoff-pin-compat:
 	$(call signoff_step,$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=$(CHECKS)/views/asap7/sts_corr.lef \
 	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5/sts_corr.lef pin-compat)
+
+signoff-pin-compat-eco:
+	$(call signoff_step,$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=$(CHECKS)/views/asap7_eco/sts_corr.lef \
+	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5_eco/sts_corr.lef pin-compat)
 
 # Supply feed points where the chip's straps cross the block's top straps
 # The file is generated from the routed grid and committed; a change to it shows in the checkout.
@@ -73,13 +83,30 @@ signoff-sources-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call sources_rules,$(level))))
 
+# An ECO level keeps its base level's grid, so its feed points must equal the base level's committed ones
+define eco_sources_rules
+power-sources-$(1): $(BUILD)/$(1)/6_2_final.odb scripts/power_sources.py
+	@mkdir -p $(BUILD)/$(1)/reports
+	python3 scripts/power_sources.py $(BASE_$(1)) $(BUILD)/$(1)/6_2_final.def $(BUILD)/$(1)/reports/power.toml
+	tail -n +2 signoff/sts_corr_$(BASE_$(1)).power.toml >$(BUILD)/$(1)/reports/power.base
+	tail -n +2 $(BUILD)/$(1)/reports/power.toml >$(BUILD)/$(1)/reports/power.eco
+	diff $(BUILD)/$(1)/reports/power.base $(BUILD)/$(1)/reports/power.eco
+	@echo "power sources: $(1) has the feed points of signoff/sts_corr_$(BASE_$(1)).power.toml"
+.PHONY: power-sources-$(1)
+
+signoff-sources-$(1):
+	$$(call signoff_step,$(MAKE) --no-print-directory power-sources-$(1))
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_sources_rules,$(level))))
+
 # The sign-off command on each level, then the project's own checks of that level
 define signoff_level_rules
 signoff-run-$(1):
 	$$(call signoff_step,signoff run signoff/sts_corr_$(1).toml -j $(SIGNOFF_THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release))
 
 signoff-floorplan-$(1):
-	$$(call signoff_step,KIT=$(1) DEF_FILE=$(BUILD)/$(1)/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt \
+	$$(call signoff_step,KIT=$(1) DEF_FILE=$(BUILD)/$(1)/$(if $(BASE_$(1)),6_2_final,3_4_detail_place).def \
+	  CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt \
 	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 
 signoff-clocks-$(1):
@@ -106,11 +133,12 @@ signoff-scan-enable-$(1):
 signoff-cells-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory cell-count-$(1) && cat $(CELL_COUNT_DIR)/$(1).csv)
 endef
-$(foreach level,$(LEVELS),$(eval $(call signoff_level_rules,$(level))))
+$(foreach level,$(ALL_LEVELS),$(eval $(call signoff_level_rules,$(level))))
 
 # Power on the handset's own rate (a pulse every five cycles), from the bench's handset run, on each ASAP7 level
 # Sign-off measures the workload run; this copy of the configuration names the handset run for the power check alone.
-ASAP7_LEVELS := $(foreach level,$(LEVELS),$(if $(filter asap7,$(KIT_$(level))),$(level)))
+ASAP7_LEVELS := $(foreach level,$(ALL_LEVELS),$(if $(filter asap7,$(KIT_$(level))),$(level)))
+$(foreach level,$(ALL_LEVELS),$(eval POWER_TOML_$(level) := signoff/sts_corr_$(or $(BASE_$(level)),$(level)).power.toml))
 POWER_HANDSET_DIR := $(BUILD)/power_handset
 .PHONY: power-handset
 power-handset: $(addprefix power-handset-,$(ASAP7_LEVELS))
@@ -145,9 +173,10 @@ ir-row-$(1): $(BUILD)/$(1)/6_2_final.odb scripts/power_sources.py
 	@width=$$$$(awk '/^DIEAREA/ {print $$$$7 / 1000; exit}' $(BUILD)/$(1)/6_2_final.def); \
 	for k in $(IR_ROW_INSTANCES); do \
 	  shift=$$$$(python3 -c "print(round((-$$$$k * $$$$width) % 21.6, 3))"); \
-	  python3 scripts/power_sources.py $(1) $(BUILD)/$(1)/6_2_final.def $(IR_ROW_DIR)/$(1)/instance$$$$k.power.toml $$$$shift \
+	  python3 scripts/power_sources.py $(or $(BASE_$(1)),$(1)) $(BUILD)/$(1)/6_2_final.def \
+	    $(IR_ROW_DIR)/$(1)/instance$$$$k.power.toml $$$$shift \
 	    >/dev/null || exit 1; \
-	  sed "s|signoff/sts_corr_$(1).power.toml|$(IR_ROW_DIR)/$(1)/instance$$$$k.power.toml|" signoff/sts_corr_$(1).toml \
+	  sed "s|$(POWER_TOML_$(1))|$(IR_ROW_DIR)/$(1)/instance$$$$k.power.toml|" signoff/sts_corr_$(1).toml \
 	    >$(IR_ROW_DIR)/$(1)/sts_corr_$(1)_instance$$$$k.toml || exit 1; \
 	  grep -q instance$$$$k.power.toml $(IR_ROW_DIR)/$(1)/sts_corr_$(1)_instance$$$$k.toml || exit 1; \
 	done; \

@@ -1,0 +1,126 @@
+# Functional ECO: the RESULT register on the routed databases of release 1.2.1
+
+# Patched copies of the RTL and of the testbench and model
+ECO_SRC := $(BUILD)/eco_src
+ECO_PATCHES := eco/rtl.patch eco/tb.patch
+ECO_COPIED := $(sort $(wildcard rtl/*.sv rtl/*/*.sv tb/*.sv))
+
+$(ECO_SRC)/sources.sum: FORCE
+	$(call update_sum,$@,eco sources,$(ECO_COPIED) $(wildcard $(ECO_PATCHES)))
+
+$(ECO_SRC)/sources.done: $(ECO_SRC)/sources.sum
+	@echo "eco: applying $(ECO_PATCHES) to copies of rtl/ and tb/"
+	@rm -rf $(ECO_SRC)/rtl $(ECO_SRC)/tb
+	@mkdir -p $(ECO_SRC)
+	@cp -r rtl tb $(ECO_SRC)/
+	@for patch in $(ECO_PATCHES); do \
+	  test -r $$patch || { echo "eco: missing $$patch"; exit 1; }; \
+	  patch -p1 --no-backup-if-mismatch --forward --batch -d $(ECO_SRC) <$$patch >$(ECO_SRC)/logs/$$(basename $$patch).log \
+	    || { cat $(ECO_SRC)/logs/$$(basename $$patch).log; echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	@touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/sources.done
+
+# Synthesis of the patched RTL, the reference of each ECO level's equivalence
+$(foreach level,$(ECO_LEVELS),$(eval RTL_$(level) := $(addprefix $(ECO_SRC)/,$(RTL_$(BASE_$(level))))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call synth_rules,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(BUILD)/$(level)/1_synth.sum: $(ECO_SRC)/sources.done))
+
+# Start of each ECO level: its base level's routed database, which must be release 1.2.1's
+ECO_START_SUMS := eco/start.sha256
+define eco_start_rules
+$(BUILD)/$(1)/start.sha256: $(BUILD)/$(BASE_$(1))/final.gds $(BUILD)/$(BASE_$(1))/6_2_final.spef \
+    $(CHECKS)/handoff/$(BASE_$(1))/sts_corr.v $(ECO_START_SUMS)
+	@mkdir -p $(BUILD)/$(1)
+	@python3 eco/start_check.py $(ECO_START_SUMS) $(BASE_$(1)) $(BUILD)/$(1)/start.sha256 \
+	  gds=$(BUILD)/$(BASE_$(1))/final.gds spef=$(BUILD)/$(BASE_$(1))/6_2_final.spef \
+	  physical=$(CHECKS)/handoff/$(BASE_$(1))/sts_corr_physical.v def=$(BUILD)/$(BASE_$(1))/6_2_final.def
+
+$(1)-start: $(BUILD)/$(1)/start.sha256
+.PHONY: $(1)-start
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_start_rules,$(level))))
+
+# ECO steps of level $(1): patch and place, route the changed nets, splice, finish
+# A cell whose pins the router can't reach without a violation is placed elsewhere in the next round.
+ECO_SCRIPTS := eco/result_netlist.tcl eco/result_place.tcl eco/result_route.tcl eco/splice_def.py eco/violation_cells.py \
+  eco/result_final.tcl
+ECO_ROUNDS := 4
+eco_session = KIT=$(1) BUILD_DIR=$(BUILD)/$(1) BASE_DIR=$(BUILD)/$(BASE_$(1)) SDC_FILE=$(SDC_$(1)) \
+  SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) $(LAYOUT_SESSION) $(THREADS) eco/$(2).tcl >$(BUILD)/$(1)/logs/$(2).log 2>&1
+eco_messages = grep -E '^(FLOW:|ECO:|\[ERROR|Error)' $(BUILD)/$(1)/logs/$(2).log | tail -$(3)
+
+define eco_level_rules
+$(BUILD)/$(1)/7_eco.sum: $(BUILD)/$(1)/start.sha256 $(BUILD)/$(BASE_$(1))/6_2_final.odb FORCE
+	$$(call update_sum,$$@,$$(TOOL_VERSIONS),$(BUILD)/$(1)/start.sha256 $(ECO_SCRIPTS) $$(SETTINGS_$(1)) $$(FLOW_COMMON) \
+	  $$(SDC_$(1)) $$(SHIFT_SDC_$(1)))
+
+$(BUILD)/$(1)/6_2_final.odb: $(BUILD)/$(1)/7_eco.sum
+	@rm -f $(BUILD)/$(1)/avoid.txt $(BUILD)/$(1)/6_2_final.*
+	@for round in $$$$(seq $(ECO_ROUNDS)); do \
+	  echo "$(1): patch and place, round $$$$round"; \
+	  $$(call eco_session,$(1),result_place) || { $$(call eco_messages,$(1),result_place,30); exit 1; }; \
+	  $$(call eco_messages,$(1),result_place,4); \
+	  echo "$(1): route the changed nets"; \
+	  if $$(call eco_session,$(1),result_route); then $$(call eco_messages,$(1),result_route,2); break; fi; \
+	  $$(call eco_messages,$(1),result_route,2); \
+	  test -s $(BUILD)/$(1)/reports/7_2_route.violations && test $$$$round -lt $(ECO_ROUNDS) || exit 1; \
+	  python3 eco/violation_cells.py $(BUILD)/$(1)/reports/7_1_place.cells $(BUILD)/$(1)/reports/7_2_route.violations \
+	    >>$(BUILD)/$(1)/avoid.txt || exit 1; \
+	done
+	@echo "$(1): splice the changed nets into the patched layout"
+	@python3 eco/splice_def.py $(BUILD)/$(1)/7_1_place.def $(BUILD)/$(1)/7_2_route.def $(BUILD)/$(1)/changed_nets.txt \
+	  $(BUILD)/$(1)/7_3_splice.def >$(BUILD)/$(1)/logs/splice.log 2>&1 || { cat $(BUILD)/$(1)/logs/splice.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/logs/splice.log
+	@echo "$(1): check, extract and time"
+	@$$(call eco_session,$(1),result_final) || { $$(call eco_messages,$(1),result_final,30); exit 1; }
+	@$$(call eco_messages,$(1),result_final,3)
+	@cp $(BUILD)/$(BASE_$(1))/scan_chains.txt $(BUILD)/$(1)/scan_chains.txt
+
+$(1)-eco: $(BUILD)/$(1)/6_2_final.odb
+.PHONY: $(1)-eco
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call gds_rules,$(level))))
+$(foreach level,$(ECO_LEVELS),$(eval $(call clock_rules,$(level),6_2_final,$(BUILD)/$(level)/6_2_final.spef)))
+$(foreach level,$(ECO_LEVELS),$(eval $(level)-clocks: $(BUILD)/$(level)/reports/6_2_final.clocks))
+
+# Every build of the ECO levels also synthesizes the patched RTL, the netlist that sign-off proves the layout against
+gds: $(foreach level,$(ECO_LEVELS),$(level)-gds $(level)-synth)
+clocks: $(addsuffix -clocks,$(ECO_LEVELS))
+
+# Checks that read the patched sources
+$(foreach level,$(ECO_LEVELS),$(eval bench-sim-$(level) bench-hang-$(level) enable-faults-$(level) \
+  reset-xcheck-$(level)-rtl: $(ECO_SRC)/sources.done))
+
+# Pictures of the north band with the patch's cells and the nets it routed marked
+define eco_picture_rules
+$(BUILD)/$(1)/picture_eco.sum: $(BUILD)/$(1)/6_2_final.odb FORCE
+	$$(call update_sum,$$@,$(1) eco,$(BUILD)/$(1)/6_2_final.def $(BUILD)/$(1)/changed_nets.txt scripts/picture.tcl $$(SETTINGS_$(1)))
+
+doc/images/$(1)_north_band.png: $(BUILD)/$(1)/picture_eco.sum
+	@echo "$(1): picture of the north band"
+	@KIT=$(1) VIEW=eco DEF_FILE=$(BUILD)/$(1)/6_2_final.def CHANGED_NETS=$(BUILD)/$(1)/changed_nets.txt IMAGE_FILE=$$@ \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -gui -exit scripts/picture.tcl \
+	  >$(BUILD)/$(1)/logs/picture_eco.log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/picture_eco.log; exit 1; }
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_picture_rules,$(level))))
+pictures: $(foreach level,$(ECO_LEVELS),doc/images/$(level)_north_band.png)
+
+# Netlist patch on each base level's placed layout, proved equal to the patched RTL
+define eco_ci_rules
+$(BUILD)/$(1)/ci/patched.v: $(BUILD)/$(BASE_$(1))/3_2_scan_stitch.odb eco/result_netlist.tcl eco/result_ci.tcl
+	@mkdir -p $(BUILD)/$(1)/ci/logs
+	@echo "$(1): netlist patch on $(BASE_$(1))'s stitched layout"
+	@KIT=$(1) BUILD_DIR=$(BUILD)/$(1)/ci BASE_DIR=$(BUILD)/$(BASE_$(1)) SDC_FILE=$(SDC_$(1)) SHIFT_SDC_FILE=$(SHIFT_SDC_$(1)) \
+	  $(LAYOUT_SESSION) $(THREADS) eco/result_ci.tcl >$(BUILD)/$(1)/ci/logs/result_ci.log 2>&1 \
+	  || { grep -E '^(FLOW:|ECO:|\[ERROR|Error)' $(BUILD)/$(1)/ci/logs/result_ci.log | tail -30; exit 1; }
+	@grep -E '^(FLOW:|ECO:)' $(BUILD)/$(1)/ci/logs/result_ci.log
+
+$(1)-patch-equiv: $(BUILD)/$(1)/ci/patched.v $(BUILD)/$(1)/1_synth.v
+	@$$(call equiv_run,$(1),$(BUILD)/$(1),$(BUILD)/$(1)/ci/patched.v)
+.PHONY: $(1)-patch-equiv
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_ci_rules,$(level))))
