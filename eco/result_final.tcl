@@ -10,6 +10,36 @@ foreach lef $cell_lefs {
   read_lef $lef
 }
 read_def $build_dir/7_3_splice.def
+
+# Put the supply ports last, as they stand in the base level's database, so that the block's abstract lists its
+# pins in the same order as the base level's
+set block [ord::get_db_block]
+foreach name $supply_nets {
+  set port [$block findBTerm $name]
+  set net [$port getNet]
+  set kind [list [$port getSigType] [$port getIoType] [$port isSpecial]]
+  set pins {}
+  foreach pin [$port getBPins] {
+    set boxes [lmap box [$pin getBoxes] {list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]}]
+    lappend pins [list [$pin getPlacementStatus] $boxes]
+  }
+  odb::dbBTerm_destroy $port
+  set port [odb::dbBTerm_create $net $name]
+  lassign $kind signal direction special
+  $port setSigType $signal
+  $port setIoType $direction
+  if {$special} {
+    $port setSpecial
+  }
+  foreach pin $pins {
+    lassign $pin status boxes
+    set new_pin [odb::dbBPin_create $port]
+    foreach box $boxes {
+      odb::dbBox_create $new_pin {*}$box
+    }
+    $new_pin setPlacementStatus $status
+  }
+}
 read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 connect_supplies

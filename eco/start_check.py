@@ -48,7 +48,7 @@ def main():
                 failures += 1
             print(f"eco start: {base} {kind} {path} {verdict} release 1.2.1 ({value[:16]})")
         else:
-            print(f"eco start: {base} {kind} {path} recorded ({value[:16]})")
+            print(f"eco start: {base} {kind} {path} recorded ({value[:16]}), with no sum to compare")
         lines.append(f"{value}  {kind}  {path}")
     for kind in recorded:
         if kind not in files:

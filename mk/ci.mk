@@ -78,11 +78,13 @@ ci-early-%: ci-place-%
 ci-floorplan-%: ci-place-%
 	$(call ci_step,KIT=$* DEF_FILE=$(BUILD)/$*/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$*/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 
-# Committed LEF views of the two ASAP7 grades and of their ECO levels, and the check on faulty copies
+# Committed LEF views of the two ASAP7 grades and of their ECO levels, the check on faulty copies, and each ECO
+# level's view against its base level's
 ci-pin-compat:
 	$(call ci_step,$(MAKE) --no-print-directory pin-compat && $(MAKE) --no-print-directory pin-compat-faults \
 	  && $(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=views/asap7_eco/sts_corr.lef \
-	    PIN_COMPAT_CANDIDATE=views/asap7_1g5_eco/sts_corr.lef pin-compat)
+	    PIN_COMPAT_CANDIDATE=views/asap7_1g5_eco/sts_corr.lef pin-compat \
+	  && $(MAKE) --no-print-directory ECO_LEF_DIR=views eco-lef)
 
 # Patched copies of the RTL, testbench and model, made once for every step of the ECO levels
 ci-eco-sources:

@@ -124,3 +124,20 @@ $(1)-patch-equiv: $(BUILD)/$(1)/ci/patched.v $(BUILD)/$(1)/1_synth.v
 .PHONY: $(1)-patch-equiv
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_ci_rules,$(level))))
+
+# Each ECO level's abstract against its base level's, but for the marker line that names the level, from the views
+# just built or, with ECO_LEF_DIR=views, from the committed ones
+ECO_LEF_DIR ?= $(VIEWS_DIR)
+.PHONY: eco-lef
+eco-lef: $(addprefix eco-lef-,$(ECO_LEVELS))
+define eco_lef_rules
+eco-lef-$(1): $(ECO_LEF_DIR)/$(1)/sts_corr.lef $(ECO_LEF_DIR)/$(BASE_$(1))/sts_corr.lef
+	@mkdir -p $(CHECKS)/eco_lef
+	@tail -n +2 $(ECO_LEF_DIR)/$(BASE_$(1))/sts_corr.lef >$(CHECKS)/eco_lef/$(BASE_$(1)).body
+	@tail -n +2 $(ECO_LEF_DIR)/$(1)/sts_corr.lef >$(CHECKS)/eco_lef/$(1).body
+	@if cmp -s $(CHECKS)/eco_lef/$(BASE_$(1)).body $(CHECKS)/eco_lef/$(1).body; then \
+	  echo "eco lef: $(ECO_LEF_DIR)/$(1) equals the abstract of $(BASE_$(1)) but for its marker line"; \
+	else echo "eco lef: FAIL, $(ECO_LEF_DIR)/$(1) differs from the abstract of $(BASE_$(1))"; exit 1; fi
+.PHONY: eco-lef-$(1)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_lef_rules,$(level))))

@@ -61,14 +61,14 @@ signoff-bench-bounds-eco:
 	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS) \
 	  && $(MAKE) --no-print-directory $(addprefix bench-hang-,$(ECO_LEVELS)))
 
-# Built LEF views of the two ASAP7 grades, and of their ECO levels
+# Built LEF views of the two ASAP7 grades, and of their ECO levels, each of which must also equal its base level's
 signoff-pin-compat:
 	$(call signoff_step,$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=$(CHECKS)/views/asap7/sts_corr.lef \
 	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5/sts_corr.lef pin-compat)
 
 signoff-pin-compat-eco:
 	$(call signoff_step,$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=$(CHECKS)/views/asap7_eco/sts_corr.lef \
-	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5_eco/sts_corr.lef pin-compat)
+	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5_eco/sts_corr.lef pin-compat && $(MAKE) --no-print-directory eco-lef)
 
 # Supply feed points where the chip's straps cross the block's top straps
 # The file is generated from the routed grid and committed; a change to it shows in the checkout.
