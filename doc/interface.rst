@@ -239,6 +239,13 @@ and ignore writes.
        the core reset, modulo 256.
        bits 23 to 16 ``rejected``: rejected pulses, stops at 255.
        bits 31 to 24 ``dropped``: dropped blocks, stops at 255.
+   * - 0x14
+     - ``RESULT``
+     - RO
+     - 0
+     - Release 1.3 only. bits 7 to 0 ``peak``, bits 13 to 8 ``peak_tap``,
+       bit 15 ``full``, bits 21 to 16 ``first_tap``, bits 31 to 24
+       ``first_code``: the latest result, as on the ``res_*`` ports.
    * - 0x20 + 4k
      - ``MEDIANk``
      - RO
@@ -246,8 +253,26 @@ and ignore writes.
      - k from 0 to 11. Byte j (bits 8j+7 to 8j) is the median code of tap
        4k + j in the readback copy.
 
-An access to any other address, and a write to ``STATUS`` or ``MEDIANk``,
-ends with ``apb_slverr``, changes nothing, and reads 0.
+An access to any other address, and a write to ``STATUS``, ``RESULT`` or
+``MEDIANk``, ends with ``apb_slverr``, changes nothing, and reads 0.
+
+``RESULT`` exists on the levels of release 1.3 (``sts_corr_asap7_eco``,
+``sts_corr_ihp_eco`` and ``sts_corr_asap7_1g5_eco``). On the levels of
+release 1.2.1 (``sts_corr_asap7``, ``sts_corr_ihp`` and
+``sts_corr_asap7_1g5``) 0x14 is unmapped like 0x18 and 0x1C.
+
+Result register
+~~~~~~~~~~~~~~~
+
+A read of ``RESULT`` returns the fields that the result registers behind
+the ``res_*`` ports hold in the ``clk`` cycle in which the read is served.
+These are the fields of the latest result whose ``res_valid`` was high in
+that cycle or before it, so a read served in the cycle of ``res_valid``
+already returns the new result. After a core reset ``RESULT`` reads 0
+until the first result. ``FREEZE`` doesn't stop it, ``HIST_CLEAR`` doesn't
+change it, and an APB reset only abandons a read in flight. Because you
+can't know the cycle in which a read is served, a read that meets a
+result returns either that result or the one before it.
 
 Settings and their timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~
