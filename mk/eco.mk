@@ -84,8 +84,23 @@ $(1)-eco: $(BUILD)/$(1)/6_2_final.odb
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_level_rules,$(level))))
 $(foreach level,$(ECO_LEVELS),$(eval $(call gds_rules,$(level))))
-$(foreach level,$(ECO_LEVELS),$(eval $(call clock_rules,$(level),6_2_final,$(BUILD)/$(level)/6_2_final.spef)))
-$(foreach level,$(ECO_LEVELS),$(eval $(level)-clocks: $(BUILD)/$(level)/reports/6_2_final.clocks))
+
+# Clock report of each ECO level on its final layout, one session a corner
+define eco_clock_rules
+$(BUILD)/$(1)/reports/6_2_final.clocks: $(BUILD)/$(1)/6_2_final.odb scripts/clock_report.tcl $$(SETTINGS_$(1)) flow/design.tcl \
+    $$(SDC_$(1))
+	@echo "$(1): clock report on 6_2_final"
+	@rm -f $$@; failed=0; for corner in $(CORNERS); do \
+	  KIT=$(1) CORNER=$$$$corner DEF_FILE=$(BUILD)/$(1)/6_2_final.def SDC_FILE=$$(SDC_$(1)) \
+	  SPEF_FILE=$(BUILD)/$(1)/6_2_final.spef \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl >$(BUILD)/$(1)/logs/6_2_final.clocks_$$$$corner.log 2>&1 \
+	  || failed=1; grep -E '^(clk|pclk|clock report)' $(BUILD)/$(1)/logs/6_2_final.clocks_$$$$corner.log >>$$@.part; \
+	done; grep -E 'FAIL|ERROR' $$@.part; if [ $$$$failed = 0 ]; then mv $$@.part $$@; else rm -f $$@.part; exit 1; fi
+
+$(1)-clocks: $(BUILD)/$(1)/reports/6_2_final.clocks
+.PHONY: $(1)-clocks
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_clock_rules,$(level))))
 
 # Every build of the ECO levels also synthesizes the patched RTL, the netlist that sign-off proves the layout against
 gds: $(foreach level,$(ECO_LEVELS),$(level)-gds $(level)-synth)

@@ -21,7 +21,11 @@ foreach file [concat [list $model_list] $sources] {
     fail "cannot read $file"
   }
 }
-if {![dict exists {asap7 {} ihp {} asap7_1g5 {}} $kit]} {
+set periods {
+  asap7 {0.801 4.0} ihp {5.341 20.0} asap7_1g5 {0.6677 4.0}
+  asap7_eco {0.801 4.0} ihp_eco {5.341 20.0} asap7_1g5_eco {0.6677 4.0}
+}
+if {![dict exists $periods $kit]} {
   fail "unknown level $kit"
 }
 file mkdir $work_dir
@@ -37,7 +41,7 @@ puts $output [file join $script_dir reset_xcheck.sv]
 close $output
 
 # Run at the functional periods of the level
-lassign [dict get {asap7 {0.801 4.0} ihp {5.341 20.0} asap7_1g5 {0.6677 4.0}} $kit] clk_ns pclk_ns
+lassign [dict get $periods $kit] clk_ns pclk_ns
 set log_file [file join $work_dir reset_xcheck.log]
 puts "reset xcheck: $kit $design, clk $clk_ns ns, pclk $pclk_ns ns, log in $log_file"
 set log [open $log_file w]
