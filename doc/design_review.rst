@@ -221,3 +221,73 @@ period (667.7 ps) and the crossing bound, and were found right.
      - ``make pair`` on the grade (runs 034 and 038: link setup +287.0 ps
        at SS),
        link slack in the integration notes, Speed grades
+
+The plan's release 1.3 section (the ``RESULT`` register as a functional
+ECO) and the three ECO levels' locked limits were read against the
+requirements and release 1.2.1's records. The limits equal the base
+levels' and were found right.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - Copying the resynthesized fan-in cones of the changed registers
+       copies the whole read multiplexer (438 data bits of twelve
+       ``MEDIANk`` words and five registers), about 400 cells and 800
+       nets, so the frozen goals and the spare-cell count set from a
+       smaller estimate would be wrong.
+     - medium
+     - The patch is made in place: each result bit is ORed into its
+       read-data input under a decode of a served read of word 5, and the
+       error input is masked for it. Equivalence is proved against the
+       patched RTL's synthesis.
+     - Frozen check on each ECO level: 39, 38 and 39 cells added and
+       108, 107 and 108 nets rerouted (runs 040, 041), equiv on each, and
+       ``make <level>-patch-equiv`` in CI
+   * - E2
+     - The locked model decodes 0x14 as unmapped, so the first ``RESULT``
+       read fails as "apb_slverr 0, expected 1", and the model's read
+       check accepts any data for a word it doesn't know, so a wrong
+       ``RESULT`` would pass.
+     - medium
+     - ``eco/tb.patch`` maps 0x14 in copies of the model and testbench,
+       and checks each ``RESULT`` read on its own against the result
+       fields over the cycles in which it may have been served.
+     - Mutants of the ECO levels, the ``result`` run, and the planted
+       fault (``tests/faults/result_shift.patch``), which fails the
+       patched bench
+   * - E3
+     - The grade signs off at +1.3 ps at the south sample inputs, and the
+       router moves neighbouring wires and clock trunks even when they are
+       fixed, by up to 7 ps of slack on a rerun. The frozen clock tree
+       item doesn't compare wires.
+     - medium
+     - Every unchanged net is held as special wiring while the changed
+       nets are routed, and only their routes are spliced in. Threshold
+       swaps on the south inputs stay allowed if their setup falls below
+       zero.
+     - The grade ECO level's timing (no swap was needed), and the goal on
+       nets rerouted (runs 040, 041)
+   * - E4
+     - Every run uses 73 to 75% of its ``pclk`` bound. Two more reads take
+       the workload run to about 81%, over the bound check's 80%.
+     - low
+     - Each run whose reads grow has its bounds set again from its use at
+       the three periods, and the bound and hang checks run on the
+       patched testbench.
+     - ``make bench-bounds`` and ``make bench-hang`` on the ECO levels
+   * - E5
+     - Run 038 recorded no sum of the routed DEF, so a start check against
+       the DEF has nothing to compare with.
+     - low
+     - The start check compares the rebuilt GDS, SPEF and physical netlist
+       with run 038's sums, and the DEF's sums are recorded from the
+       rebuild and checked from then on.
+     - ``make <level>-start`` within ``make signoff`` (``eco/start.sha256``,
+       run 040)

@@ -905,3 +905,99 @@ which now count each run's stretches in the cycles of the clock that
 paces them (verification plan, Testbench watchdogs). The routed layouts
 and every hand-off file of all three levels equal release 1.2's byte for
 byte (runs 037 and 038).
+
+Release 1.3: the RESULT register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds one read-only register, ``RESULT`` at 0x14, which gives
+the latest result (peak, peak tap, first tap, first code and ``full``) in
+one read. Without it a processor on the APB bus must read the twelve
+``MEDIANk`` words and recompute the peak and the first tap, and it can't
+see ``full`` at all. The interface guide gives the register.
+
+The change is made as a functional ECO on the routed layouts of release
+1.2.1, at all three levels, so that everything outside it keeps its
+signed-off placement, clock tree and wiring. The frozen design (``rtl/``,
+``tb/``, constraints and flow) stays as it is, and make rebuilds its
+layouts. ``eco/rtl.patch`` changes a copy of the RTL: ``corr_regs`` takes
+the result registers' outputs and decodes word 5 as known and read-only.
+No flop, port, clock gate or scan chain changes. Each ECO level
+(``sts_corr_asap7_eco``, ``sts_corr_ihp_eco``, ``sts_corr_asap7_1g5_eco``)
+starts from its base level's rebuilt layout, whose GDS, SPEF, physical
+netlist and routed DEF must equal the sums in ``eco/start.sha256``.
+
+The registers whose next state changes are the 32 read-data registers
+and the error register of the bridge's answer, and their fan-in is the
+read multiplexer of every register. The netlist patch is therefore made in
+place, not by copying resynthesized cones. For a read of word 5 the old
+logic gives data 0 and error 1, so each of the 29 result bits is ORed into
+its read-data register's input under a decode of a served read of word 5,
+and the error input is masked for it:
+
+- The decode is the AND of ten register outputs: the synchronized request,
+  ``armed``, not ``bus_answer``, not ``bus_write`` and ``bus_word`` equal
+  to 5. Outputs that give a literal as it is are ANDed, the others NORed,
+  in gates of at most four inputs (three terms on IHP, whose flops give Q,
+  and four on ASAP7, whose flops give QN).
+- Four copies of the final AND each drive at most eight loads, the
+  fanout limit of IHP's Liberty, taken from west to east.
+- 29 AND-OR gates (select and result bit, OR the old input), each beside
+  its register, and an inverter and an AND2 on the error input.
+
+So the patch adds 39 cells on ASAP7 and 38 on IHP, and changes the pins of
+108 and 107 nets: the 29 old data nets, 29 new data nets, the 29 result
+nets that gain a load, the ten decode inputs, the decode's terms and its
+four copies, and the error's old net, its inverter and its new net. The
+equivalence check proves the patched netlist against the patched RTL's
+own synthesis. These are the sign-off goals on the frozen check's figures,
+together with no start cell moved, removed or resized.
+
+The new cells replace fillers in the north band. Each takes, of the 40
+places in runs of fillers nearest its aim, the one under the fewest wires
+of unchanged nets on the two lowest metal layers, since the router can't
+move those wires to reach its pins. A cell that still leaves a routing
+violation is placed elsewhere in a next round. The router moves
+neighbouring wires and clock trunks to make way, even fixed ones, so the
+changed nets are routed in a scratch session in which every other net is
+held as special wiring, and their routes are spliced into the patched
+layout.
+
+The patch's cells, as the size of a spare-cell set for a later metal-only
+change:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Function
+     - ASAP7 and grade
+     - IHP
+     - Count (ASAP7, IHP)
+   * - AND-OR, one per result bit
+     - ``AO21x1``
+     - ``sg13g2_a21o_1``
+     - 29, 29
+   * - Decode copies
+     - ``AND4x1``
+     - ``sg13g2_and3_1``
+     - 4, 4
+   * - Decode terms, ANDed literals
+     - ``AND3x1``
+     - ``sg13g2_and4_1``
+     - 2, 1
+   * - Decode terms, NORed literals
+     - ``NOR2x1``
+     - ``sg13g2_nor3_1``
+     - 2, 2
+   * - Error mask
+     - ``INVx1``, ``AND2x2``
+     - ``sg13g2_inv_1``, ``sg13g2_and2_1``
+     - 2, 2
+   * - Total
+     -
+     -
+     - 39, 38
+
+The ASAP7 cells are RVT. A spare set of this kind, placed in the north
+band with its inputs tied, would let a later change of the same size be
+made in metal alone.
