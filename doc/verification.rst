@@ -538,6 +538,76 @@ check, ``make pin-compat-faults`` failed on the ``direction`` copy. The
 view of the 1.4976 GHz grade has not been compared, because it has not
 been built.
 
+The RESULT register (release 1.3)
+--------------------------------
+
+The ECO levels of release 1.3 run the testbench and model as
+``eco/tb.patch`` changes them, on copies under ``build/eco_src`` that make
+writes. The locked testbench and model stay as they are for the base
+levels. The patch changes only what ``RESULT`` needs:
+
+- The model maps 0x14 as a read-only word, so a write to it must end with
+  ``apb_slverr``, and leaves the data of a ``RESULT`` read to the bench.
+- The bench checks each ``RESULT`` read on its own: bits 14, 22 and 23
+  must be 0, and the word must equal the result ports (``res_*``) in at
+  least one ``clk`` cycle that may have served the read. That window runs
+  from the third ``clk`` edge after the ``pclk`` edge that samples the
+  access phase, since the request crosses through two flops, to the last
+  ``clk`` edge before the ``pclk`` edge two before the one that raises
+  ``apb_ready``, since the answer crosses back through two. No value held
+  outside the window is accepted.
+- Every run that reads registers also reads ``RESULT``: the read-all and
+  frozen readback helpers and the status report, once more at the end of
+  ``workload``, once a block in ``handset``, after each reset in
+  ``apb_reset``, and after each ``CTRL`` read-back and at the end of each
+  segment in ``random``. ``registers`` no longer lists 0x14 as unmapped
+  (0x18 and 0x1C stay), writes it, and reads it after each of its 24
+  ``OFFSET`` steps.
+- A new run, ``result``, reads the reset value 0, writes 0x14 and 0x17
+  before and after the first result (``apb_slverr``, nothing changes),
+  moves the peak from tap 17 to 34 while ``FREEZE`` is set (``RESULT``
+  follows it while ``STATUS.sequence`` stands still), clears the history
+  idle and in traffic (``RESULT`` unchanged), makes four core resets in
+  traffic (a read cut by the reset ends with ``apb_slverr``, and the read
+  nine ``pclk`` cycles after the reset returns exactly 0), and four APB
+  resets from the access phase to the answer's return (each read
+  abandoned, the next one correct).
+
+Each run's watchdog bounds were set again from its use at the three
+periods, in the same way as for the base levels. Five core bounds came out
+lower than before, since the reads now take time that was counted as
+traffic. The highest use is 75.0% (``make bench-bounds``, on the four-state
+runs of this session):
+
+.. include:: bench_bounds_eco.rst
+
+All ten runs pass on the three ECO levels in the four-state simulator and
+in Verilator, and the four hung runs of each level stop on their watchdogs
+(``make bench-hang``; the ``workload`` run's ``pclk`` bound is now 200).
+Sign-off's coverage reaches 99.8% of lines and 98.9% of branches on each
+ECO level, and its mutants 30 of 30 and 20 of 20.
+
+A planted fault, ``tests/faults/result_shift.patch``, moves the ``RESULT``
+word one bit up in the patched copy. All ten runs fail on it at every
+level, the ``result`` run with::
+
+  RESULT 0x86232286 read in cycles 432 to 434, while the result ports gave 0x43119143 to 0x43119143 (full=1 peak=67 peak_tap=17 ...)
+
+It stands as a ``[[fault]]`` of ``sts_corr_asap7_eco``, so sign-off
+plants it in a copy and needs the bench to fail. None of the mutants that
+sign-off drew landed on the new lines, so 73 mutants of them were made by
+hand once (every field bit held at 0 or 1, each one-bit change of the word
+5 decode, the known and read-only decodes, swapped fields, ``full``
+inverted), and the patched bench caught all 73. No check repeats them.
+Ten of the bits held at 0 are caught only outside the ``result`` run,
+whose reads never set them.
+
+Note that the window ends up to three cycles after the serve edge that a
+probe of the register file showed in all 436 reads (two on ASAP7, two or
+three at the grade, none or one on IHP), so a design that served that late
+would pass. The window also takes both synchronizers as exactly two
+cycles, and the simulation has no metastability.
+
 Readings of the specification
 -----------------------------
 

@@ -53,6 +53,13 @@ max = 39
 figure = "nets_rerouted"
 max = 108
 
+# A planted fault: the RESULT fields one bit higher in the patched copy, which the patched testbench must catch
+# The patch is applied inside build/eco_src, since patch doesn't follow the build folder when it is a link.
+[[fault]]
+name = "result_shift"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_shift.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"
