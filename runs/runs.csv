@@ -91,3 +91,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-23,ihp,038_release,da7dd7d,signoff,0.444459,0,0.065204,0,0,858162,45720,release 1.2.1 in a clean clone with make signoff RELEASE=1; SIGNOFF PASS; hand-off read 2 of 2; hand-off files equal release 1.2
 2026-12-23,asap7_1g5,038_release,da7dd7d,signoff,0.001265,0,0.003433,0,0,5758.2,35218,release 1.2.1 in a clean clone; SIGNOFF PASS under the release bars (first time for the grade); ir row worst 0.88%; handset 9.26 mW; hand-off read 2 of 2; hand-off files equal release 1.2
 2026-12-23,asap7,039_hang_verilator,bf278a6,bench,-,-,-,-,-,-,-,twelve hung runs by hand in Verilator at the three levels' periods; each stopped on the same watchdog line as in the four-state simulator
+2026-12-24,asap7,040_result_eco,16cde38,signoff,0.024624,0,0.005921,0,0,5667.2,34412,RESULT ECO on release 1.2.1's routed layout; sign-off logic timing layout decks all pass; frozen: 39 added 0 moved 108 nets rerouted; function groups pass on the patched bench
+2026-12-24,ihp,040_result_eco,16cde38,signoff,0.378086,0,0.065547,0,0,858628.5,45758,RESULT ECO; worst setup now bus_word to bus_rdata through the patch; frozen: 38 added 0 moved 107 nets rerouted
+2026-12-24,asap7_1g5,040_result_eco,16cde38,signoff,0.00219,0,0.003332,0,0,5761.6,35257,RESULT ECO; south inputs unchanged and no threshold swap needed; frozen: 39 added 0 moved 108 nets rerouted
