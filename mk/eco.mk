@@ -31,7 +31,7 @@ $(foreach level,$(ECO_LEVELS),$(eval $(BUILD)/$(level)/1_synth.sum: $(ECO_SRC)/s
 # Start of each ECO level: its base level's routed database, which must be release 1.2.1's
 ECO_START_SUMS := eco/start.sha256
 define eco_start_rules
-$(BUILD)/$(1)/start.sha256: $(BUILD)/$(BASE_$(1))/final.gds $(BUILD)/$(BASE_$(1))/6_2_final.spef \
+$(BUILD)/$(1)/start.sha256: $(BUILD)/$(BASE_$(1))/final.gds $(BUILD)/$(BASE_$(1))/6_2_final.odb \
     $(CHECKS)/handoff/$(BASE_$(1))/sts_corr.v $(ECO_START_SUMS)
 	@mkdir -p $(BUILD)/$(1)
 	@python3 eco/start_check.py $(ECO_START_SUMS) $(BASE_$(1)) $(BUILD)/$(1)/start.sha256 \
