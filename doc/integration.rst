@@ -96,6 +96,46 @@ Signals use M1 to M6 on ASAP7 and Metal1 to Metal4 on IHP. M7 and above
 layer that the block uses over its whole area, so you can route over the
 block only on the layers left to the chip.
 
+The RESULT register (release 1.3)
+--------------------------------
+
+Release 1.3 adds the read-only ``RESULT`` register at 0x14 (Interface
+specification, Registers). It is made as a functional ECO on the routed
+layouts of release 1.2.1, so each of its three levels
+(``sts_corr_asap7_eco``, ``sts_corr_ihp_eco`` and
+``sts_corr_asap7_1g5_eco``) keeps its base level's outline, pins, pin
+order, placement and clock tree, and every net but the 108 (ASAP7) or 107
+(IHP) whose pins the patch changes keeps its wiring. The patch adds 39
+cells on ASAP7 and 38 on IHP in the north band. Nothing else at the ports
+changes, so you place, power, clock, reset and test a release 1.3
+instance as a release 1.2.1 one, and everything in these notes holds for
+both unless a figure says otherwise.
+
+.. list-table:: Views of the release 1.3 levels
+   :header-rows: 1
+   :widths: 24 76
+
+   * - View
+     - Against the base level
+   * - LEF
+     - Equal but for its marker line (``make eco-lef``), so a chip that
+       places release 1.2.1 takes release 1.3 without a floorplan change.
+   * - Liberty, every corner
+     - Rebuilt from the patched layout at every corner, under
+       ``views/<level>_eco/``, and named ``sts_corr_<level>_eco_<corner>``.
+       Their tables differ from the base level's, so read them as new
+       views. The two-instance check (Two instances) compares them with
+       flat timing on each release 1.3 level.
+   * - GDS, netlists, SPEF
+     - Rebuilt. The hand-off folders are ``build/handoff/<level>_eco/``.
+   * - Constraints
+     - The base level's, unchanged.
+
+Both ASAP7 release 1.3 levels are pin-compatible with each other as the
+two release 1.2.1 grades are (``make pin-compat``). A chip library holds
+one of the six levels of a kit at a time, since all name the macro
+``sts_corr``.
+
 Speed grades
 ------------
 

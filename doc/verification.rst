@@ -388,6 +388,24 @@ seen to fail once on a bad input.
        missing, does not parse or belongs to a run that failed.
      - Copies of the logs with one use raised to 86.3%, one line removed
        and one misspelt: it failed on each of the three.
+   * - ``make <level>_eco-start``
+     - Compares the rebuilt base level's GDS, SPEF, physical netlist and
+       routed DEF with ``eco/start.sha256`` before the ECO patches it.
+     - IHP's GDS given as ASAP7's: ``DIFFERS from release 1.2.1``.
+   * - ``make <level>_eco-patch-equiv``
+     - Applies the netlist patch to the base level's stitched netlist and
+       proves it equal to the patched RTL (run in CI).
+     - The unpatched netlist against the patched RTL:
+       ``NOT-EQUIVALENT``.
+   * - ``eco/splice_def.py`` (in ``make <level>_eco-eco``)
+     - Takes only the changed nets from the scratch route, with the same
+       pins, and fails when the route changed any component.
+     - A changed net missing from the route, and a routed net with an
+       extra pin.
+   * - ``make eco-lef``
+     - Each ECO level's LEF against its base level's, but for the marker
+       line.
+     - A copy with one pin edge moved by 1 nm.
    * - ``make bench-hang``
      - Hangs four runs at each level's periods (Testbench watchdogs) and
        fails unless each ends on the ``BENCH FAIL`` line of its own
