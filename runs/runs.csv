@@ -94,3 +94,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-24,asap7,040_result_eco,16cde38,signoff,0.024624,0,0.005921,0,0,5667.2,34412,RESULT ECO on release 1.2.1's routed layout; sign-off logic timing layout decks all pass; frozen: 39 added 0 moved 108 nets rerouted; function groups pass on the patched bench
 2026-12-24,ihp,040_result_eco,16cde38,signoff,0.378086,0,0.065547,0,0,858628.5,45758,RESULT ECO; worst setup now bus_word to bus_rdata through the patch; frozen: 38 added 0 moved 107 nets rerouted
 2026-12-24,asap7_1g5,040_result_eco,16cde38,signoff,0.00219,0,0.003332,0,0,5761.6,35257,RESULT ECO; south inputs unchanged and no threshold swap needed; frozen: 39 added 0 moved 108 nets rerouted
+2026-12-24,asap7_eco,041_record,16cde38,signoff,0.024624,0,0.005921,0,0,5667.2,34412,make signoff RECORD=1 on six levels (71 of 71 steps); SIGNOFF PASS; frozen 39 added 0 moved 108 nets rerouted; planted fault caught
+2026-12-24,ihp_eco,041_record,16cde38,signoff,0.378086,0,0.065547,0,0,858628.5,45758,SIGNOFF PASS; frozen 38 added 0 moved 107 nets rerouted
+2026-12-24,asap7_1g5_eco,041_record,16cde38,signoff,0.00219,0,0.003332,0,0,5761.6,35257,SIGNOFF PASS; frozen 39 added 0 moved 108 nets rerouted; south input +2.19 ps
