@@ -9,7 +9,9 @@ polarity and block strobe pass from each instance to the next through the
 abutted edge. Everything that you see at the ports is specified in the
 Interface specification. These notes cover what you need to place, power,
 clock, time, reset and test the block on a chip, and what it leaves to the
-chip. Figures are from the release run of
+chip. Release 1.3 adds the ``RESULT`` register by a functional ECO on
+those layouts (The RESULT register, with its figures from its release run
+042). Other figures are from the release run of
 release 1.2.1 (run 038: ``make signoff RELEASE=1``, ``make handoff``,
 ``make ir-row`` and ``make power-handset`` in a clean checkout), unless a
 row names another run. Every hand-off file of release 1.2.1 equals
@@ -132,7 +134,14 @@ both unless a figure says otherwise.
      - The base level's, unchanged.
 
 Both ASAP7 release 1.3 levels are pin-compatible with each other as the
-two release 1.2.1 grades are (``make pin-compat``). A chip library holds
+two release 1.2.1 grades are (``make pin-compat``). In run 042 every
+release 1.3 level met its clock limits with the base level's figures
+(insertion 292 ps, 289 ps and 2.11 ns at the slow corner), the pair's
+Liberty views agreed with flat timing within 0.7 ps on ASAP7 and
+0.002 ns on IHP at the link, and each mode's constraints read from the
+hand-off folder alone. On the ASAP7 levels the worst instance of a row of
+four reads 1.21% and 0.87% of drop, and the handset's rate 7.61 mW and
+9.33 mW. A chip library holds
 one of the six levels of a kit at a time, since all name the macro
 ``sts_corr``.
 

@@ -97,3 +97,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-24,asap7_eco,041_record,16cde38,signoff,0.024624,0,0.005921,0,0,5667.2,34412,make signoff RECORD=1 on six levels (71 of 71 steps); SIGNOFF PASS; frozen 39 added 0 moved 108 nets rerouted; planted fault caught
 2026-12-24,ihp_eco,041_record,16cde38,signoff,0.378086,0,0.065547,0,0,858628.5,45758,SIGNOFF PASS; frozen 38 added 0 moved 107 nets rerouted
 2026-12-24,asap7_1g5_eco,041_record,16cde38,signoff,0.00219,0,0.003332,0,0,5761.6,35257,SIGNOFF PASS; frozen 39 added 0 moved 108 nets rerouted; south input +2.19 ps
+2026-12-24,asap7_eco,042_release,84e7586,signoff,0.024624,0,0.005921,0,0,5667.2,34412,release 1.3 in a clean clone with make signoff RELEASE=1 (71 of 71 steps); SIGNOFF PASS; frozen 39 added 108 nets rerouted; ir row worst 1.21%; handset 7.61 mW; hand-off read 2 of 2
+2026-12-24,ihp_eco,042_release,84e7586,signoff,0.378086,0,0.065547,0,0,858628.5,45758,release 1.3; SIGNOFF PASS; frozen 38 added 107 nets rerouted; hand-off read 2 of 2
+2026-12-24,asap7_1g5_eco,042_release,84e7586,signoff,0.00219,0,0.003332,0,0,5761.6,35257,release 1.3; SIGNOFF PASS; frozen 39 added 108 nets rerouted; ir row worst 0.87%; handset 9.33 mW; hand-off read 2 of 2
