@@ -99,7 +99,7 @@ layer that the block uses over its whole area, so you can route over the
 block only on the layers left to the chip.
 
 The RESULT register (release 1.3)
---------------------------------
+---------------------------------
 
 Release 1.3 adds the read-only ``RESULT`` register at 0x14 (Interface
 specification, Registers). It is made as a functional ECO on the routed

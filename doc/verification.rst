@@ -557,7 +557,7 @@ view of the 1.4976 GHz grade has not been compared, because it has not
 been built.
 
 The RESULT register (release 1.3)
---------------------------------
+---------------------------------
 
 The ECO levels of release 1.3 run the testbench and model as
 ``eco/tb.patch`` changes them, on copies under ``build/eco_src`` that make
