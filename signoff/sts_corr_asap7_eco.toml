@@ -60,6 +60,45 @@ name = "result_shift"
 build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_shift.patch"
 fails = "bench"
 
+# One planted fault for each kind of RESULT mutant that sign-off's own draw never reached: a field bit held at 0 and
+# one held at 1, the full flag inverted, two fields traded, the word-5 decode one bit off, the read-only decode and the
+# known decode lost. Each is patched into the copy's RTL alone, and the patched testbench must fail on it.
+
+[[fault]]
+name = "result_peak_bit0_low"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_peak_bit0_low.patch"
+fails = "bench"
+
+[[fault]]
+name = "result_first_tap_bit5_high"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_first_tap_bit5_high.patch"
+fails = "bench"
+
+[[fault]]
+name = "result_full_inverted"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_full_inverted.patch"
+fails = "bench"
+
+[[fault]]
+name = "result_taps_swapped"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_taps_swapped.patch"
+fails = "bench"
+
+[[fault]]
+name = "result_word7"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_word7.patch"
+fails = "bench"
+
+[[fault]]
+name = "result_writable"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_writable.patch"
+fails = "bench"
+
+[[fault]]
+name = "result_unmapped"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_unmapped.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"
