@@ -261,7 +261,8 @@ levels' and were found right.
        fields over the cycles in which it may have been served.
      - Mutants of the ECO levels, the ``result`` run, and the planted
        fault (``tests/faults/result_shift.patch``), which fails the
-       patched bench
+       patched bench; seven more planted faults, one for each kind of
+       hand mutant of the ``RESULT`` lines, fail it too (run 043)
    * - E3
      - The grade signs off at +1.3 ps at the south sample inputs, and the
        router moves neighbouring wires and clock trunks even when they are

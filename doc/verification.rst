@@ -616,9 +616,52 @@ plants it in a copy and needs the bench to fail. None of the mutants that
 sign-off drew landed on the new lines, so 73 mutants of them were made by
 hand once (every field bit held at 0 or 1, each one-bit change of the word
 5 decode, the known and read-only decodes, swapped fields, ``full``
-inverted), and the patched bench caught all 73. No check repeats them.
-Ten of the bits held at 0 are caught only outside the ``result`` run,
-whose reads never set them.
+inverted), and the patched bench caught all 73. Ten of the bits held at
+0 are caught only outside the ``result`` run, whose reads never set them.
+
+One mutant of each of those kinds now stands beside ``result_shift`` as a
+``[[fault]]`` of ``sts_corr_asap7_eco``, so sign-off plants each in a copy
+of the patched RTL and needs the bench to fail on it. Its faults check
+caught all eight in run 043; the first failing item of each was:
+
+.. list-table:: Planted RESULT faults (``tests/faults/``, run 043)
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Fault
+     - Change in the patched ``corr_regs``
+     - First failure
+   * - ``result_shift``
+     - the word one bit up
+     - ``workload``: ``RESULT`` against the result ports
+   * - ``result_peak_bit0_low``
+     - ``peak`` bit 0 held at 0
+     - ``handset``: ``RESULT`` against the result ports (6 of 14
+       items passed)
+   * - ``result_first_tap_bit5_high``
+     - ``first_tap`` bit 5 held at 1
+     - ``workload``: ``RESULT`` against the result ports
+   * - ``result_full_inverted``
+     - ``full`` inverted
+     - ``workload``: ``RESULT`` against the result ports
+   * - ``result_taps_swapped``
+     - ``peak_tap`` and ``first_tap`` trade places
+     - ``handset``: ``RESULT`` against the result ports (11 of 14
+       items passed)
+   * - ``result_word7``
+     - decoded at word 7 (0x1C), one bit off word 5
+     - ``workload``: ``RESULT`` reads 0
+   * - ``result_writable``
+     - 0x14 left out of the read-only decode
+     - ``registers``: a write of 0x14 ends without ``apb_slverr`` (12
+       of 14 items passed)
+   * - ``result_unmapped``
+     - 0x14 left out of the known decode
+     - ``workload``: a read of 0x14 ends with ``apb_slverr``
+
+The other 65 hand mutants are not repeated by any check. The faults run
+only in the whole sign-off of ``sts_corr_asap7_eco`` (``make signoff``),
+not in CI.
 
 Note that the window ends up to three cycles after the serve edge that a
 probe of the register file showed in all 436 reads (two on ASAP7, two or
