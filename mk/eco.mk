@@ -156,3 +156,15 @@ eco-lef-$(1): $(ECO_LEF_DIR)/$(1)/sts_corr.lef $(ECO_LEF_DIR)/$(BASE_$(1))/sts_c
 .PHONY: eco-lef-$(1)
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_lef_rules,$(level))))
+
+# Which windows of the die's grid of 10 by 12 sign-off's windowed DRC drew on an ASAP7 ECO level, and whether they
+# hold every patch cell and every routed point of the changed nets; DRC_DIRS names sign-off output folders of more
+# seeds (signoff run ... --only drc --seed N --out DIR), and by default the level's whole sign-off folder is read
+DRC_DIRS ?=
+define eco_drc_window_rules
+$(1)-drc-windows:
+	@$$$${PYTHON_EXE:-python3} scripts/drc_windows.py --cols 10 --rows 12 --def $(BUILD)/$(1)/6_2_final.def \
+	  --changed-nets $(BUILD)/$(1)/changed_nets.txt $$(or $$(DRC_DIRS),$(BUILD)/signoff/sts_corr_$(1))
+.PHONY: $(1)-drc-windows
+endef
+$(foreach level,$(filter asap7%,$(ECO_LEVELS)),$(eval $(call eco_drc_window_rules,$(level))))
