@@ -168,3 +168,16 @@ $(1)-drc-windows:
 .PHONY: $(1)-drc-windows
 endef
 $(foreach level,$(filter asap7%,$(ECO_LEVELS)),$(eval $(call eco_drc_window_rules,$(level))))
+
+# Each ECO level's routed DEF against its base level's, statement by statement: only the changed nets' wires, the
+# patch cells and the fillers of the north band may differ, so every other wire, the clock tree's included, and
+# every filler outside the band are as the base level left them
+NORTH_BAND := $(shell sed -n 's/^set north_band \([0-9.]*\)$$/\1/p' flow/design.tcl)
+define eco_frozen_wires_rules
+$(1)-frozen-wires: $(BUILD)/$(1)/6_2_final.odb
+	@test -n "$(NORTH_BAND)" || { echo "frozen wires: no north_band in flow/design.tcl"; exit 2; }
+	python3 scripts/frozen_wires.py --north-band $(NORTH_BAND) --prefix eco_result_ $(BUILD)/$(BASE_$(1))/6_2_final.def \
+	  $(BUILD)/$(1)/6_2_final.def $(BUILD)/$(1)/changed_nets.txt
+.PHONY: $(1)-frozen-wires
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_frozen_wires_rules,$(level))))

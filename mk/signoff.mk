@@ -32,6 +32,7 @@ SIGNOFF_STEPS := signoff-build \
   $(foreach level,$(ALL_LEVELS),signoff-run-$(level)) \
   $(foreach level,$(ALL_LEVELS),signoff-floorplan-$(level) signoff-clocks-$(level) signoff-scan-$(level) signoff-reset-$(level) \
     signoff-bench-sim-$(level) signoff-enable-faults-$(level) signoff-pair-$(level) signoff-scan-enable-$(level) signoff-cells-$(level)) \
+  $(foreach level,$(ECO_LEVELS),signoff-frozen-wires-$(level)) \
   signoff-bench-bounds signoff-bench-bounds-eco signoff-pin-compat signoff-pin-compat-eco
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
@@ -60,6 +61,10 @@ signoff-bench-bounds:
 signoff-bench-bounds-eco:
 	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS) \
 	  && $(MAKE) --no-print-directory $(addprefix bench-hang-,$(ECO_LEVELS)))
+
+# Each ECO level's wires, cells and fillers outside the patch, against its base level's routed DEF
+$(foreach level,$(ECO_LEVELS),$(eval signoff-frozen-wires-$(level): ; \
+  $$(call signoff_step,$(MAKE) --no-print-directory $(level)-frozen-wires)))
 
 # Built LEF views of the two ASAP7 grades, and of their ECO levels, each of which must also equal its base level's
 signoff-pin-compat:
