@@ -181,3 +181,16 @@ $(1)-frozen-wires: $(BUILD)/$(1)/6_2_final.odb
 .PHONY: $(1)-frozen-wires
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_frozen_wires_rules,$(level))))
+
+# The frozen wires check on faulty copies of each ECO level's DEF: a clock wire, a filler south of the band, a logic
+# cell and a special wire moved or removed, each of which must fail it, while the unchanged DEF passes
+define eco_frozen_wires_fault_rules
+$(1)-frozen-wires-faults: $(BUILD)/$(1)/6_2_final.odb
+	@test -n "$(NORTH_BAND)" || { echo "frozen wires faults: no north_band in flow/design.tcl"; exit 2; }
+	@rm -rf $(CHECKS)/frozen_wires_faults/$(1)
+	python3 scripts/frozen_wires_faults.py --north-band $(NORTH_BAND) --prefix eco_result_ \
+	  $(BUILD)/$(BASE_$(1))/6_2_final.def $(BUILD)/$(1)/6_2_final.def $(BUILD)/$(1)/changed_nets.txt \
+	  $(CHECKS)/frozen_wires_faults/$(1)
+.PHONY: $(1)-frozen-wires-faults
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_frozen_wires_fault_rules,$(level))))
