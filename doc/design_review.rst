@@ -273,8 +273,10 @@ levels' and were found right.
        nets are routed, and only their routes are spliced in. Threshold
        swaps on the south inputs stay allowed if their setup falls below
        zero.
-     - The grade ECO level's timing (no swap was needed), and the goal on
-       nets rerouted (runs 040, 041)
+     - The grade ECO level's timing (no swap was needed), the goal on
+       nets rerouted (runs 040, 041), and ``make <level>_eco-frozen-wires``,
+       which finds every other net's wires, the clock nets' included, equal
+       to the base level's (run 045)
    * - E4
      - Every run uses 73 to 75% of its ``pclk`` bound. Two more reads take
        the workload run to about 81%, over the bound check's 80%.

@@ -406,6 +406,24 @@ seen to fail once on a bad input.
      - Each ECO level's LEF against its base level's, but for the marker
        line.
      - A copy with one pin edge moved by 1 nm.
+   * - ``make <level>_eco-frozen-wires``
+     - Each ECO level's routed DEF against its base level's, statement by
+       statement: every section but components and nets equal; no base
+       component changed, and only fillers of the north band removed;
+       only patch cells and band fillers added; and exactly the changed
+       nets differing, so every other net's wires, the clock nets' too,
+       are as in the base. A step of ``make signoff``.
+     - ``make <level>_eco-frozen-wires-faults``: copies of each ECO DEF
+       with a clock wire moved by 36 nm, a filler south of the band
+       removed, a logic cell moved by a site and a special wire moved by
+       36 nm; each failed, naming that net, filler, cell or section, on
+       all three levels (run 045).
+   * - ``make <level>_eco-drc-windows`` (ASAP7)
+     - Which of the die's 120 windows sign-off's DRC drew over the given
+       folders (one for each seed), and whether they hold every patch
+       cell and every routed point of the changed nets.
+     - The default draw alone: "DRC WINDOWS OPEN" on both ASAP7 ECO
+       levels; a folder with no window clips (run 044).
    * - ``make bench-hang``
      - Hangs four runs at each level's periods (Testbench watchdogs) and
        fails unless each ends on the ``BENCH FAIL`` line of its own

@@ -103,3 +103,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-24,asap7_eco,043_result_faults,b49cc0e,signoff,0.024624,0,0.005921,0,0,5667.2,34412,SIGNOFF PASS with eight planted RESULT faults (faults 8 of 8); record 17 of 17; figures as run 042
 2026-12-24,asap7_eco,044_eco_drc_windows,ca2910a,drc,-,-,-,-,0,-,-,signoff --only drc seeds 2 to 17 all pass; with the default draw 118 of 120 windows; patch cells 39 of 39; changed-net points 17542 of 17699 (157 in c8r11 not drawn)
 2026-12-24,asap7_1g5_eco,044_eco_drc_windows,ca2910a,drc,-,-,-,-,0,-,-,signoff --only drc seeds 2 to 9 all pass; with the default draw 110 of 120 windows; patch cells 39 of 39; changed-net points 13983 of 13983
+2026-12-24,asap7_eco,045_signoff_frozen_wires,7b2731f,signoff,0.024624,0,0.005921,0,0,5667.2,34412,make signoff 74 of 74 steps; SIGNOFF PASS with faults 8 of 8; frozen wires pass (919 clock nets unchanged); frozen wires faults 4 of 4
+2026-12-24,ihp_eco,045_signoff_frozen_wires,7b2731f,signoff,0.378086,0,0.065547,0,0,858628.5,45758,make signoff 74 of 74 steps; SIGNOFF PASS; frozen wires pass (2361 clock nets unchanged); frozen wires faults 4 of 4
+2026-12-24,asap7_1g5_eco,045_signoff_frozen_wires,7b2731f,signoff,0.00219,0,0.003332,0,0,5761.6,35257,make signoff 74 of 74 steps; SIGNOFF PASS; frozen wires pass (893 clock nets unchanged); frozen wires faults 4 of 4
