@@ -12,6 +12,7 @@ CI_STEPS := $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-place-$(level) 
   ci-bench-bounds ci-pin-compat ci-eco-sources \
   $(foreach level,$(ECO_LEVELS),ci-function-$(level) ci-eco-$(level)) \
   $(foreach level,$(ECO_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level) ci-bench-hang-$(level)) \
+  $(foreach level,$(ECO_LEVELS),ci-result-faults-$(level)) ci-result-faults-bad \
   ci-bench-bounds-eco
 .SECONDARY: $(CI_STEPS)
 
@@ -56,6 +57,13 @@ ci-bench-bounds: $(foreach level,$(CI_LEVELS),ci-bench-sim-$(level))
 # Hung runs, each stopped by its watchdog; after the testbench step, for the cell model list
 ci-bench-hang-%: ci-bench-sim-%
 	$(call ci_step,$(MAKE) --no-print-directory bench-hang-$*)
+
+# The planted RESULT faults against the patched testbench, and the fault check's own bad inputs; after the
+# testbench step, for the cell model list
+ci-result-faults-%: ci-bench-sim-%
+	$(call ci_step,$(MAKE) --no-print-directory result-faults-$*)
+ci-result-faults-bad: ci-bench-sim-asap7_eco
+	$(call ci_step,$(MAKE) --no-print-directory result-faults-bad)
 
 # Clock gate enables held at 0 against the testbench
 # It follows the four-state testbench step, because both write the level's cell model list.

@@ -194,3 +194,33 @@ $(1)-frozen-wires-faults: $(BUILD)/$(1)/6_2_final.odb
 .PHONY: $(1)-frozen-wires-faults
 endef
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_frozen_wires_fault_rules,$(level))))
+
+# The planted RESULT faults of tests/faults, each applied to its own copy of the patched sources, against every
+# testbench run of an ECO level in the four-state simulator: each fault must end at least one run on the testbench's
+# own BENCH FAIL line. result-faults-bad gives the check two bad inputs, an equivalent rewrite and a fault that only
+# breaks compilation, and passes only when the check fails on each of them.
+RESULT_FAULTS := $(sort $(wildcard tests/faults/result_*.patch))
+RESULT_FAULTS_BAD := tests/cases/result_fault_equivalent.patch tests/cases/result_fault_syntax.patch
+.PHONY: result-faults result-faults-bad
+result-faults: $(addprefix result-faults-,$(ECO_LEVELS))
+define eco_result_fault_rules
+result-faults-$(1): $(CHECKS)/cells/$(1).f $(ECO_SRC)/sources.done
+	$$(require_simulator)
+	@test -n "$(RESULT_FAULTS)" || { echo "result faults: no tests/faults/result_*.patch"; exit 2; }
+	@SIMULATOR="$$(SIMULATOR)" python3 scripts/result_faults.py $(1) $(CHECKS)/cells/$(1).f \
+	  $(CHECKS)/result_faults/$(1) designs/sts_corr_$(1).json $(ECO_SRC) $(RESULT_FAULTS)
+.PHONY: result-faults-$(1)
+endef
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_result_fault_rules,$(level))))
+
+result-faults-bad: $(CHECKS)/cells/asap7_eco.f $(ECO_SRC)/sources.done
+	$(require_simulator)
+	@for patch in $(RESULT_FAULTS_BAD); do \
+	  SIMULATOR="$(SIMULATOR)" python3 scripts/result_faults.py asap7_eco $(CHECKS)/cells/asap7_eco.f \
+	    $(CHECKS)/result_faults_bad/$$(basename $$patch .patch) designs/sts_corr_asap7_eco.json $(ECO_SRC) $$patch \
+	    >$(CHECKS)/result_faults_bad.$$(basename $$patch .patch).log 2>&1; status=$$?; \
+	  sed 's/^/  /' $(CHECKS)/result_faults_bad.$$(basename $$patch .patch).log; \
+	  if [ $$status -eq 1 ] && grep -q '^RESULT FAULTS FAIL' $(CHECKS)/result_faults_bad.$$(basename $$patch .patch).log; then \
+	    echo "result faults bad: the check refused $$patch"; \
+	  else echo "result faults bad: FAIL, the check did not refuse $$patch (exit $$status)"; exit 1; fi; \
+	done
