@@ -41,7 +41,18 @@ diff -ru a/tb/corr_model.sv b/tb/corr_model.sv
 diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
 --- a/tb/sts_corr_tb.sv
 +++ b/tb/sts_corr_tb.sv
-@@ -163,6 +163,12 @@
+@@ -11,6 +11,10 @@
+   // steps through that cycle.
+   localparam int LAG = 200;
+   localparam int HISTORY = 512;
++  // RESULT reads timed against the results in the result test, and how many of them must be first served in the
++  // cycle in which a new result comes
++  localparam int RESULT_EDGE_READS = 60;
++  localparam int RESULT_EDGE_MIN = 3;
+ 
+   localparam int PAT_CHANNEL = 0;
+   localparam int PAT_RANDOM = 1;
+@@ -163,6 +167,15 @@
    } frozen_record_t;
    frozen_record_t frozen_reads [$];
  
@@ -50,11 +61,14 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
 +  longint   pclk_edges;
 +  longint   edges_at_pclk [PCLK_RING];
 +  int       result_reads;
++  int       result_edge_reads;
++  longint   result_cycle;
++  longint   result_first;
 +
    // traffic settings
    bit       traffic_on;
    int       spacing_min;
-@@ -340,6 +346,10 @@
+@@ -340,6 +353,13 @@
      apb_bus_kept = 0;
      transfers = 0;
      transfer_errors = 0;
@@ -62,10 +76,13 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
 +    for (int i = 0; i < PCLK_RING; i++)
 +      edges_at_pclk[i] = 0;
 +    result_reads = 0;
++    result_edge_reads = 0;
++    result_cycle = 0;
++    result_first = 0;
      traffic_on = 0;
      spacing_min = 3;
      spacing_max = 3;
-@@ -457,6 +467,11 @@
+@@ -457,6 +477,11 @@
    end
  
    always @(posedge pclk) begin
@@ -77,7 +94,15 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      if (pclk_paced > 0)
        pclk_used++;
      if (pclk_used > pclk_bound)
-@@ -891,6 +906,8 @@
+@@ -506,6 +531,7 @@
+       result_held = now;
+       result_judging = 1;
+       results_seen++;
++      result_cycle = k;
+     end else if (core_quiet < 4 || !rst_n || rst_fell_seen) begin
+       result_held = now;
+     end else if (result_judging && now !== result_held) begin
+@@ -891,6 +917,8 @@
      int edges_after_fall;
      bit bad;
      int waited;
@@ -86,7 +111,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      pclk_paced++;
      abandoned = 0;
      cut = 0;
-@@ -914,6 +931,7 @@
+@@ -914,6 +942,7 @@
      @(posedge pclk);
      #(pclk_ns * 0.25);
      apb_enable = 1;
@@ -94,7 +119,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      access_low = !rst_n;
      falls_at_access = core_falls;
      early = early || core_falls != falls_before;
-@@ -927,6 +945,7 @@
+@@ -927,6 +956,7 @@
          break;
        end
        if (apb_ready === 1'b1) begin
@@ -102,7 +127,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
          // Only a reset that falls before the edge that raised apb_ready cuts the transfer.
          cut = falls_at_pclk_edge != falls_at_access;
          edges_after_fall = pclk_since_core_fall + 1;
-@@ -1008,10 +1027,31 @@
+@@ -1008,10 +1038,36 @@
        record.ready = log_ready;
        record.data = rdata;
        reads.push_back(record);
@@ -123,6 +148,11 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
 +    if (first > last || edges - first >= HISTORY)
 +      fail($sformatf("bench error: no serving cycles for a RESULT read (%0d to %0d)", first, last));
 +    result_reads++;
++    result_first = first;
++    // A read whose first serving cycle is the first cycle of a new result must return that result: the window
++    // below would also take the result before it from a cycle that can't serve the read.
++    if (first > 0 && result_word(rec_result[first % HISTORY]) != result_word(rec_result[(first - 1) % HISTORY]))
++      result_edge_reads++;
 +    for (longint k = first; k <= last; k++)
 +      if (result_word(rec_result[k % HISTORY]) == data)
 +        return;
@@ -134,7 +164,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
    task automatic write_reg(bit [7:0] addr, bit [31:0] data);
      bit [31:0] rdata;
      bit err;
-@@ -1030,11 +1070,18 @@
+@@ -1030,11 +1086,18 @@
      read_reg(ADDR_STATUS, data);
      note($sformatf("STATUS: rows %0d, sequence %0d, rejected %0d, dropped %0d",
                     data[2:0], data[15:8], data[23:16], data[31:24]));
@@ -154,7 +184,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
        read_reg(8'(4 * a), data);
    endtask
  
-@@ -1054,6 +1101,7 @@
+@@ -1054,6 +1117,7 @@
      bit err;
      bit gone;
      frozen_record_t fr;
@@ -162,15 +192,16 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      apb_transfer(0, ADDR_STATUS, 0, status_first, err, 1, gone);
      for (int w = 0; w < MEDIAN_WORDS; w++) begin
        apb_transfer(0, 8'(ADDR_MEDIAN + 4 * w), 0, word, err, 1, gone);
-@@ -1080,6 +1128,7 @@
+@@ -1080,6 +1144,8 @@
        fail("results still expected at the end of the run");
      note($sformatf("%0d cycles, %0d pulses, %0d results checked, %0d APB transfers (%0d with apb_slverr), %0d candidate models at most",
                     edges, pulses_given, scoreboard.results, transfers, transfer_errors, scoreboard.max_models));
-+    note($sformatf("%0d RESULT reads agree with the result ports", result_reads));
++    note($sformatf("%0d RESULT reads agree with the result ports, %0d of them first served as a new result came",
++                   result_reads, result_edge_reads));
      if (scoreboard.results != results_seen)
        fail($sformatf("%0d results seen at the port, %0d checked", results_seen, scoreboard.results));
      if (scoreboard.results > 0)
-@@ -1105,6 +1154,7 @@
+@@ -1105,6 +1171,7 @@
        "core_reset": test_core_reset();
        "apb_reset": test_apb_reset();
        "readback": test_readback();
@@ -178,7 +209,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
        default: fail({"unknown test ", test_name});
      endcase
      finish_run();
-@@ -1114,7 +1164,7 @@
+@@ -1114,7 +1181,7 @@
    task automatic test_workload();
      bit [31:0] status;
      int number;
@@ -187,7 +218,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("workload: pulses every three cycles, blocks of 48 pulses");
      write_reg(ADDR_CLIP, 100);
      write_reg(ADDR_BLOCK_LEN, 48);
-@@ -1139,6 +1189,7 @@
+@@ -1139,6 +1206,7 @@
      read_reg(ADDR_STATUS, status);
      if (status[23:16] != 0 || status[31:24] != 0)
        fail($sformatf("workload: STATUS shows %0d rejected pulses and %0d dropped blocks", status[23:16], status[31:24]));
@@ -195,7 +226,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      write_reg(ADDR_CTRL, 32'h2);
      wait_cycles(40);
      frozen_readback(number);
-@@ -1149,7 +1200,7 @@
+@@ -1149,7 +1217,7 @@
    // Handset rate, five cycles a pulse
    task automatic test_handset();
      bit [31:0] data;
@@ -204,7 +235,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("handset: pulses every five cycles, blocks of 64 pulses");
      write_reg(ADDR_BLOCK_LEN, 64);
      write_reg(ADDR_OFFSET, 20);
-@@ -1165,6 +1216,7 @@
+@@ -1165,6 +1233,7 @@
        wait_cycles(pick(40, 200));
        read_reg(8'(ADDR_MEDIAN + 4 * pick(0, MEDIAN_WORDS - 1)), data);
        read_reg(ADDR_STATUS, data);
@@ -212,7 +243,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
        wait_blocks(1);
      end
    endtask
-@@ -1189,7 +1241,7 @@
+@@ -1189,7 +1258,7 @@
      int word;
      int byte_offset;
      bit write;
@@ -221,7 +252,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("random: random traffic and settings");
      junk_outside = 1;
      for (int s = 0; s < 10; s++) begin
-@@ -1250,11 +1302,13 @@
+@@ -1250,11 +1319,13 @@
            wait_cycles(pick(20, 60));
            read_reg(ADDR_STATUS, rdata);
            read_reg(8'(ADDR_MEDIAN + 4 * pick(0, MEDIAN_WORDS - 1)), rdata);
@@ -235,7 +266,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      end
    endtask
  
-@@ -1264,7 +1318,7 @@
+@@ -1264,7 +1335,7 @@
      bit [31:0] expect_word;
      int number;
      int last_pol;
@@ -244,7 +275,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("limits: CLIP, BLOCK_LEN and OFFSET at their ends");
      write_reg(ADDR_CLIP, 32'h0000_01FF);
      write_reg(ADDR_OFFSET, 32'hFFFF_FFFF);
-@@ -1343,7 +1397,7 @@
+@@ -1343,7 +1414,7 @@
    task automatic test_sequencing();
      bit [31:0] data;
      longint base;
@@ -253,7 +284,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("sequencing: history of four ordinary blocks");
      set_len(LEN_MIN);
      channel(12, 70, 5, 40, 30);
-@@ -1517,9 +1571,9 @@
+@@ -1517,9 +1588,9 @@
      bit [31:0] rdata;
      bit err;
      bit gone;
@@ -265,7 +296,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("registers: reset values");
      read_all_registers();
      for (int w = 0; w < MEDIAN_WORDS; w++)
-@@ -1534,12 +1588,13 @@
+@@ -1534,12 +1605,13 @@
      write_reg(ADDR_CTRL, 32'h0);
      write_reg(ADDR_BLOCK_LEN, 32'h0000_0010);
      read_all_registers();
@@ -280,7 +311,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      write_reg(ADDR_MEDIAN, 32'hFFFF_FFFF);
      write_reg(8'(ADDR_MEDIAN + 4 * (MEDIAN_WORDS - 1)), 32'h1234_5678);
      read_all_registers();
-@@ -1607,6 +1662,7 @@
+@@ -1607,6 +1679,7 @@
      for (int f = 1; f < TAPS; f += 2) begin
        write_reg(ADDR_OFFSET, TAPS - 1 - f);
        wait_blocks(7);
@@ -288,7 +319,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      end
      write_reg(ADDR_OFFSET, 0);
      wait_blocks(2);
-@@ -1683,7 +1739,7 @@
+@@ -1683,7 +1756,7 @@
      longint rise;
      real widths [5];
      int delays [6];
@@ -297,7 +328,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("core_reset: traffic with settings away from their reset values");
      set_len(LEN_MIN);
      write_reg(ADDR_CLIP, 90);
-@@ -1696,6 +1752,7 @@
+@@ -1696,6 +1769,7 @@
      wait_blocks(6);
      write_reg(ADDR_CTRL, 32'h2);
      wait_blocks(2);
@@ -305,7 +336,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
  
      // Reset in the middle of a block, with no result on its way.
      note("core_reset: core reset in mid-traffic");
-@@ -1849,6 +1906,7 @@
+@@ -1849,6 +1923,7 @@
      set_len(LEN_MIN);
      traffic_start();
      wait_blocks(6);
@@ -313,7 +344,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
    endtask
  
    // APB reset alone
-@@ -1859,7 +1917,7 @@
+@@ -1859,7 +1934,7 @@
      bit gone;
      int widths [3];
      int cut;
@@ -322,7 +353,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      note("apb_reset: traffic in blocks of 8");
      set_len(LEN_MIN);
      write_reg(ADDR_OFFSET, 6);
-@@ -1888,6 +1946,7 @@
+@@ -1888,6 +1963,7 @@
        read_reg(ADDR_OFFSET, data);
        read_reg(ADDR_CLIP, data);
        read_reg(ADDR_STATUS, data);
@@ -330,7 +361,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
        wait_cycles(pick(10, 60));
      end
  
-@@ -1929,7 +1988,7 @@
+@@ -1929,7 +2005,7 @@
      bit err;
      bit gone;
      int levels [8];
@@ -339,7 +370,7 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
      levels = '{127, 6, 45, 17, 127, 90, 33, 2};
      note("readback: back-to-back blocks of 8 pulses");
      set_len(LEN_MIN);
-@@ -2077,4 +2136,154 @@
+@@ -2077,4 +2153,188 @@
      note($sformatf("readback: %0d reads in %0d cycles, %0d pclk edges skipped", BLOCK_CYCLES * MEDIAN_WORDS / BEATS, edges - start, skipped));
    endtask
  
@@ -353,7 +384,11 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
 +    bit gone;
 +    int number;
 +    int cut;
-+    set_watchdog(2600, 870);
++    int ratio;
++    int seen;
++    int lead;
++    longint target;
++    set_watchdog(6490, 1430);
 +    note("result: reset value, and a write before any result");
 +    report_result(data);
 +    if (data != 0)
@@ -378,6 +413,36 @@ diff -ru a/tb/sts_corr_tb.sv b/tb/sts_corr_tb.sv
 +      read_reg(ADDR_RESULT, data);
 +      wait_cycles(pick(0, 30));
 +    end
++
++    // Reads timed against the results, so that some are first served in the very cycle in which a new result
++    // comes, and must return it: a copy of the result fields one cycle late fails there. Random samples make each
++    // result differ from the one before it, and results come every BLOCK_CYCLES cycles. Each read starts a number of
++    // cycles after a result that aims its first serving cycle at the result after the next one; half of each read's
++    // miss corrects the aim, which is spread over a pclk cycle, since the pclk edge that samples the access phase
++    // moves the first serving cycle by up to one pclk cycle.
++    note("result: reads first served as a new result comes");
++    pattern = PAT_RANDOM;
++    number = result_edge_reads;
++    ratio = int'($ceil(pclk_ns / clk_ns));
++    lead = 2 * ratio + 3;
++    for (int i = 0; i < RESULT_EDGE_READS; i++) begin
++      seen = results_seen;
++      while (results_seen == seen)
++        @(posedge clk);
++      target = result_cycle + 2 * BLOCK_CYCLES;
++      wait_cycles(2 * BLOCK_CYCLES - lead + pick(-ratio / 2, ratio / 2));
++      read_reg(ADDR_RESULT, data);
++      lead = lead + int'(result_first - target) / 2;
++      if (lead < 3 || lead > 2 * BLOCK_CYCLES - ratio)
++        lead = 2 * ratio + 3;
++    end
++    if (result_edge_reads - number < RESULT_EDGE_MIN)
++      fail($sformatf("bench error: %0d of %0d RESULT reads first served as a new result came, expected %0d or more",
++                     result_edge_reads - number, RESULT_EDGE_READS, RESULT_EDGE_MIN));
++    note($sformatf("result: %0d of %0d reads first served as a new result came", result_edge_reads - number,
++                   RESULT_EDGE_READS));
++    pattern = PAT_CHANNEL;
++    wait_blocks(6);
 +
 +    note("result: writes end with apb_slverr and change nothing");
 +    wait_idle();

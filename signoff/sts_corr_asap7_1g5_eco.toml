@@ -53,6 +53,14 @@ max = 39
 figure = "nets_rerouted"
 max = 108
 
+# A planted fault: the result fields copied through a register one cycle late, which the testbench of release 1.3
+# let pass at 667.7 ps; the result run's timed reads, served in the cycle of a new result, must catch it.
+# The patch is applied inside build/eco_src, since patch doesn't follow the build folder when it is a link.
+[[fault]]
+name = "result_late_cycle"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_late_cycle.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"

@@ -99,6 +99,13 @@ name = "result_unmapped"
 build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_unmapped.patch"
 fails = "bench"
 
+# The result fields copied through a register one cycle late, which the testbench of release 1.3 caught on this level
+# only through the core reset and not at all at 667.7 ps; the result run's timed reads now catch it at every level.
+[[fault]]
+name = "result_late_cycle"
+build = "patch -d build/eco_src -p3 --batch --forward <tests/faults/result_late_cycle.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"
