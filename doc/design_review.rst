@@ -262,7 +262,11 @@ levels' and were found right.
      - Mutants of the ECO levels, the ``result`` run, and the planted
        fault (``tests/faults/result_shift.patch``), which fails the
        patched bench; seven more planted faults, one for each kind of
-       hand mutant of the ``RESULT`` lines, fail it too (run 043)
+       hand mutant of the ``RESULT`` lines, fail it too (run 043). A copy
+       of the result fields one cycle late passed the patched bench at
+       the grade; since release 1.3.1 the ``result`` run's timed reads
+       fail it on all three levels, and ``make result-faults`` runs all 17
+       planted faults in CI (run 046)
    * - E3
      - The grade signs off at +1.3 ps at the south sample inputs, and the
        router moves neighbouring wires and clock trunks even when they are
@@ -284,7 +288,8 @@ levels' and were found right.
      - Each run whose reads grow has its bounds set again from its use at
        the three periods, and the bound and hang checks run on the
        patched testbench.
-     - ``make bench-bounds`` and ``make bench-hang`` on the ECO levels
+     - ``make bench-bounds`` and ``make bench-hang`` on the ECO levels;
+       the ``result`` run's bounds set again for its timed reads (run 046)
    * - E5
      - Run 038 recorded no sum of the routed DEF, so a start check against
        the DEF has nothing to compare with.

@@ -608,12 +608,29 @@ levels. The patch changes only what ``RESULT`` needs:
   nine ``pclk`` cycles after the reset returns exactly 0), and four APB
   resets from the access phase to the answer's return (each read
   abandoned, the next one correct).
+- Since commit 43ca85b (release 1.3.1) the ``result`` run also times 60
+  reads against the results. With random samples, so that each result
+  differs from the one before it, and a result every 24 cycles, each read
+  starts after a result at a lead that aims its first serving cycle at the
+  result after the next one; half of each read's miss corrects the lead,
+  and the start is spread over one ``pclk`` cycle. A read whose first
+  serving cycle is the first cycle of a new result must return that result,
+  since the window would otherwise also take the result before it, from a
+  cycle that can't serve the read. The run fails as a bench error when
+  fewer than 3 of the 60 reads are first served so; 4 to 11 were, over
+  seeds 1 to 7 on the three ECO levels (four-state simulator, run by hand
+  on commit 43ca85b). A copy of the result fields one cycle late failed this
+  run on all three levels; before it, the bench caught that copy on
+  ``sts_corr_asap7_eco`` and ``sts_corr_ihp_eco`` only through the core
+  resets, and not at all at the grade's 667.7 ps.
 
 Each run's watchdog bounds were set again from its use at the three
 periods, in the same way as for the base levels. Five core bounds came out
 lower than before, since the reads now take time that was counted as
-traffic. The highest use is 75.0% (``make bench-bounds``, on the four-state
-runs of this session):
+traffic. The ``result`` run's bounds were set again for its timed reads in
+release 1.3.1 (6490 core and 1430 ``pclk`` cycles, from 2600 and 870). The
+highest use is 75.0% (``make bench-bounds``, on the four-state runs of
+run 046):
 
 .. include:: bench_bounds_eco.rst
 
@@ -677,15 +694,71 @@ caught all eight in run 043; the first failing item of each was:
      - 0x14 left out of the known decode
      - ``workload``: a read of 0x14 ends with ``apb_slverr``
 
-The other 65 hand mutants are not repeated by any check. The faults run
-only in the whole sign-off of ``sts_corr_asap7_eco`` (``make signoff``),
-not in CI.
+Since release 1.3.1, ``tests/faults/`` holds 17 faults: the eight above,
+seven more (below: five field bits held at 0 and two reserved bits set),
+and a copy of the result fields one cycle late, through a register of its
+own, with and without the core reset (``result_late_cycle`` and
+``result_late_cycle_no_reset``). The first of
+the late copies is also a ``[[fault]]`` of ``sts_corr_asap7_eco`` and of
+``sts_corr_asap7_1g5_eco``. ``make result-faults-<level>``, a CI step on
+each ECO level, applies each of the 17 to its own copy of the patched
+sources and runs all ten runs in the four-state simulator; each fault must
+end at least one run on the testbench's own ``BENCH FAIL`` line, so a fault
+that only breaks compilation is not a catch. All 17 were caught on all
+three levels (run 046, on commit 43ca85b). ``make
+result-faults-bad`` gives the check two bad inputs, an equivalent rewrite
+of the word (``2'd0`` as ``2'b00``) and a dropped semicolon, and passes
+only when the check fails on both; it did. The first failing run of the
+new faults on ``sts_corr_asap7_eco``:
+
+.. list-table:: RESULT faults added in release 1.3.1 (``make result-faults-asap7_eco``)
+   :header-rows: 1
+   :widths: 30 36 34
+
+   * - Fault
+     - Change in the patched ``corr_regs``
+     - First failing run (runs failing of 10)
+   * - ``result_reserved_bit14_high``
+     - reserved bit 14 reads 1
+     - ``workload``: reserved bits set (10)
+   * - ``result_reserved_bit23_high``
+     - reserved bit 23 reads 1
+     - ``workload``: reserved bits set (10)
+   * - ``result_peak_bit7_low``
+     - ``peak`` bit 7 held at 0
+     - ``limits`` (2)
+   * - ``result_peak_tap_bit5_low``
+     - ``peak_tap`` bit 5 held at 0
+     - ``random`` (5)
+   * - ``result_first_tap_bit0_low``
+     - ``first_tap`` bit 0 held at 0
+     - ``workload`` (7)
+   * - ``result_first_code_bit7_low``
+     - ``first_code`` bit 7 held at 0
+     - ``limits`` (2)
+   * - ``result_full_low``
+     - ``full`` held at 0
+     - ``workload`` (8)
+   * - ``result_late_cycle``
+     - the fields through a register one cycle late, cleared by the core
+       reset
+     - ``result``, a timed read (1)
+   * - ``result_late_cycle_no_reset``
+     - the same register with no reset
+     - ``result``, a timed read (1)
+
+The other hand mutants of release 1.3 (those of its 73 that are not in
+``tests/faults/``) are not repeated by any check. Sign-off's faults check
+runs only in the whole sign-off of the two ASAP7 ECO levels (``make
+signoff``); CI runs the 17 faults in the four-state simulator alone.
 
 Note that the window ends up to three cycles after the serve edge that a
 probe of the register file showed in all 436 reads (two on ASAP7, two or
 three at the grade, none or one on IHP), so a design that served that late
-would pass. The window also takes both synchronizers as exactly two
-cycles, and the simulation has no metastability.
+would pass. The timed reads of release 1.3.1 close this for a copy of the
+fields that lags the result registers, but not for a design that serves
+the read itself later. The window also takes both synchronizers as exactly
+two cycles, and the simulation has no metastability.
 
 Readings of the specification
 -----------------------------

@@ -106,3 +106,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-24,asap7_eco,045_signoff_frozen_wires,7b2731f,signoff,0.024624,0,0.005921,0,0,5667.2,34412,make signoff 74 of 74 steps; SIGNOFF PASS with faults 8 of 8; frozen wires pass (919 clock nets unchanged); frozen wires faults 4 of 4
 2026-12-24,ihp_eco,045_signoff_frozen_wires,7b2731f,signoff,0.378086,0,0.065547,0,0,858628.5,45758,make signoff 74 of 74 steps; SIGNOFF PASS; frozen wires pass (2361 clock nets unchanged); frozen wires faults 4 of 4
 2026-12-24,asap7_1g5_eco,045_signoff_frozen_wires,7b2731f,signoff,0.00219,0,0.003332,0,0,5761.6,35257,make signoff 74 of 74 steps; SIGNOFF PASS; frozen wires pass (893 clock nets unchanged); frozen wires faults 4 of 4
+2026-12-24,asap7_eco,046_release,43ca85b,signoff,0.024624,0,0.005921,0,0,5667.2,34412,release 1.3.1 in a clean clone with make signoff RELEASE=1 (74 of 74 steps) on a replaced machine; SIGNOFF PASS; lock N/A (no lock beside the clone); faults 9 of 9; hand-off files equal run 042's; result faults 17 of 17
+2026-12-24,ihp_eco,046_release,43ca85b,signoff,0.378086,0,0.065547,0,0,858628.5,45758,release 1.3.1; SIGNOFF PASS; lock N/A; hand-off files equal run 042's; result faults 17 of 17
+2026-12-24,asap7_1g5_eco,046_release,43ca85b,signoff,0.00219,0,0.003332,0,0,5761.6,35257,release 1.3.1; SIGNOFF PASS; lock N/A; faults 1 of 1 (late copy); hand-off files equal run 042's; result faults 17 of 17
