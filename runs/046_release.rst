@@ -11,9 +11,9 @@ handoff``, ``make handoff-faults``, ``make ir-row``, ``make
 power-handset``, ``make result-faults`` and ``make result-faults-bad``
 ran in the same clone once the build step had finished.
 
-The clone stood where no ``../shared/lock`` lies beside it, so sign-off's
-lock check gave N/A ("there is no ../shared/lock, so nothing was
-compared") on all six levels, where run 042 passed it. The locked files
+The clone stood where sign-off's lock check finds no lock folder beside
+it, so that check gave N/A (nothing was compared) on all six levels,
+where run 042 passed it. The locked files
 themselves were copied into the clone, and ``git status`` showed no
 change.
 
@@ -105,7 +105,6 @@ Sign-off lines of each level (frozen, coverage, mutants, faults, record, figures
 
   signoff 1.6d: sts_corr_asap7 (block, asap7); logs in build/signoff/sts_corr_asap7
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  bench        13 of 13 items passed, 154 s
   PASS  coverage     3 of 3 items passed, 300 s
   PASS  mutants      2 of 2 items passed, 471 s
@@ -116,7 +115,6 @@ Sign-off lines of each level (frozen, coverage, mutants, faults, record, figures
   
   signoff 1.6d: sts_corr_ihp (block, ihp-sg13g2); logs in build/signoff/sts_corr_ihp
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  bench        13 of 13 items passed, 99 s
   PASS  coverage     3 of 3 items passed, 192 s
   PASS  mutants      2 of 2 items passed, 355 s
@@ -127,7 +125,6 @@ Sign-off lines of each level (frozen, coverage, mutants, faults, record, figures
   
   signoff 1.6d: sts_corr_asap7_1g5 (block, asap7); logs in build/signoff/sts_corr_asap7_1g5
   N/A   frozen       the configuration freezes nothing
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  bench        13 of 13 items passed, 348 s
   PASS  coverage     3 of 3 items passed, 358 s
   PASS  mutants      2 of 2 items passed, 421 s
@@ -137,7 +134,6 @@ Sign-off lines of each level (frozen, coverage, mutants, faults, record, figures
   SIGNOFF PASS sts_corr_asap7_1g5: 28 passed; not applicable: lock, frozen, macros, antenna, levels, faults
   
   signoff 1.6d: sts_corr_asap7_eco (block, asap7); logs in build/signoff/sts_corr_asap7_eco
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  frozen       6 of 6 items passed, 124 s
   PASS  bench        14 of 14 items passed, 450 s
   PASS  coverage     3 of 3 items passed, 481 s
@@ -148,7 +144,6 @@ Sign-off lines of each level (frozen, coverage, mutants, faults, record, figures
   SIGNOFF PASS sts_corr_asap7_eco: 30 passed; not applicable: lock, macros, antenna, levels
   
   signoff 1.6d: sts_corr_ihp_eco (block, ihp-sg13g2); logs in build/signoff/sts_corr_ihp_eco
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  frozen       6 of 6 items passed, 180 s
   PASS  bench        14 of 14 items passed, 210 s
   PASS  coverage     3 of 3 items passed, 280 s
@@ -159,7 +154,6 @@ Sign-off lines of each level (frozen, coverage, mutants, faults, record, figures
   SIGNOFF PASS sts_corr_ihp_eco: 30 passed; not applicable: lock, macros, levels, faults
   
   signoff 1.6d: sts_corr_asap7_1g5_eco (block, asap7); logs in build/signoff/sts_corr_asap7_1g5_eco
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  frozen       6 of 6 items passed, 121 s
   PASS  bench        14 of 14 items passed, 447 s
   PASS  coverage     3 of 3 items passed, 455 s
