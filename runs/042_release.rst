@@ -2,8 +2,8 @@ Release 1.3
 ===========
 
 Run 042 is the release of 1.3: a clean clone of commit 84e7586
-(2026-12-24) with the locked files copied beside it (``rsync -rl --exclude
-pending ../shared/lock/ .``) and an empty build folder, in which ``make
+(2026-12-24) with the locked files copied into it and an empty build
+folder, in which ``make
 signoff RELEASE=1`` rebuilt the three base levels from the RTL, checked
 them against ``eco/start.sha256``, made the ECO on each, and ran the
 whole sign-off of all six levels under the release bars and the
