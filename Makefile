@@ -9,12 +9,7 @@ KIT_asap7_1g5 := asap7
 $(foreach level,$(LEVELS),$(eval SETTINGS_$(level) := $(sort flow/$(KIT_$(level)).tcl flow/$(level).tcl)))
 BUILD := build
 
-# ECO levels, each patched on the routed database of its base level, whose name it extends
-ECO_LEVELS := asap7_eco ihp_eco asap7_1g5_eco
-$(foreach level,$(ECO_LEVELS),$(eval BASE_$(level) := $(patsubst %_eco,%,$(level))))
-$(foreach level,$(ECO_LEVELS),$(eval KIT_$(level) := $(KIT_$(BASE_$(level)))))
-$(foreach level,$(ECO_LEVELS),$(eval SETTINGS_$(level) := $(sort $(SETTINGS_$(BASE_$(level))) flow/$(level).tcl)))
-ALL_LEVELS := $(LEVELS) $(ECO_LEVELS)
+ALL_LEVELS := $(LEVELS)
 
 include tools/flow.mk
 include tools/timer.mk
@@ -26,8 +21,6 @@ RTL_ihp := $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
 RTL_asap7_1g5 := $(RTL_asap7)
 $(foreach level,$(LEVELS),$(eval SDC_$(level) ?= constraints/sts_corr_$(level)_func.sdc))
 $(foreach level,$(LEVELS),$(eval SHIFT_SDC_$(level) ?= constraints/sts_corr_$(level)_shift.sdc))
-$(foreach level,$(ECO_LEVELS),$(eval SDC_$(level) ?= $(SDC_$(BASE_$(level)))))
-$(foreach level,$(ECO_LEVELS),$(eval SHIFT_SDC_$(level) ?= $(SHIFT_SDC_$(BASE_$(level)))))
 
 # steps of each stage, in order
 STEPS_floorplan := 2_1_floorplan:floorplan 2_2_pins:pins 2_3_pdn:pdn 2_4_scan_swap:scan_swap
@@ -36,6 +29,8 @@ STEPS_cts := 4_1_clock_trunk:clock_trunk 4_2_clock_tree:clock_tree 4_3_clock_rep
 STEPS_route := 5_1_global_route:global_route 5_2_route_repair:route_repair 5_3_detail_route:detail_route 5_4_antenna:antenna 5_5_eco:eco
 STEPS_finish := 6_1_fill:fill 6_2_final:final
 STAGES := floorplan place cts route finish
+# Scripts that a step sources besides its own and the common ones
+STEP_INPUTS_scan_stitch := flow/spares.tcl
 CORNERS := slow typical fast
 
 FLOW_COMMON := flow/common.tcl flow/design.tcl $(wildcard tools/hooks/*.tcl) tools/flow.mk
@@ -68,7 +63,7 @@ endef
 # layout step $(3) of level $(1), from the output $(2) of the step before
 define step_rules
 $(BUILD)/$(1)/$(3).sum: $(2) FORCE
-	$$(call update_sum,$$@,$$(TOOL_VERSIONS),$(2) flow/$(4).tcl $$(SETTINGS_$(1)) $$(FLOW_COMMON) $$(SDC_$(1)) $$(SHIFT_SDC_$(1)))
+	$$(call update_sum,$$@,$$(TOOL_VERSIONS),$(2) flow/$(4).tcl $$(STEP_INPUTS_$(4)) $$(SETTINGS_$(1)) $$(FLOW_COMMON) $$(SDC_$(1)) $$(SHIFT_SDC_$(1)))
 
 $(BUILD)/$(1)/$(3).odb: $(BUILD)/$(1)/$(3).sum
 	@echo "$(1): $(4)"
@@ -134,8 +129,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level),4_3_clock_repair,)))
 $(foreach level,$(LEVELS),$(eval $(call clock_rules,$(level),6_2_final,$(BUILD)/$(level)/6_2_final.spef)))
 
-# pictures of the placed and routed layouts
-pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png)
+# pictures of the placed and routed layouts, and of the routed layout with its spare groups marked
+pictures: $(foreach level,$(LEVELS),doc/images/$(level)_placed.png doc/images/$(level)_routed.png doc/images/$(level)_spares.png)
 define picture_rules
 $(BUILD)/$(1)/picture_$(3).sum: $(BUILD)/$(1)/$(2).odb FORCE
 	$$(call update_sum,$$@,$(1) $(3),$(BUILD)/$(1)/$(2).def scripts/picture.tcl $$(SETTINGS_$(1)))
@@ -148,6 +143,7 @@ doc/images/$(1)_$(3).png: $(BUILD)/$(1)/picture_$(3).sum
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),3_4_detail_place,placed)))
 $(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),6_2_final,routed)))
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level),6_2_final,spares)))
 
 clean:
 	for level in $(LEVELS); do find $(BUILD)/$$level -mindepth 1 -maxdepth 1 ! -name scratch -exec rm -rf {} +; done

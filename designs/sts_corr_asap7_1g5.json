@@ -60,7 +60,8 @@
       "+test=registers +pclk_ns=4.0",
       "+test=core_reset +pclk_ns=4.0",
       "+test=apb_reset +pclk_ns=4.0",
-      "+test=readback +pclk_ns=4.0"
+      "+test=readback +pclk_ns=4.0",
+      "+test=result +pclk_ns=4.0"
     ]
   },
   "spec": "doc/plan.rst",

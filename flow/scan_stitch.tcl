@@ -6,6 +6,10 @@ load_stage 3_1_global_place
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Spare cells, made here because this is the first step after global placement and the spare flops must be stitched
+source $flow_dir/spares.tcl
+make_spares
+
 # Sort the scan flops by clock
 set scan_flops {}
 foreach inst [$block getInsts] {

@@ -95,7 +95,6 @@ $(foreach level,$(ALL_LEVELS),$(eval $(call bench_sim_rules,$(level))))
 .PHONY: bench-bounds
 bench-bounds: bench-sim
 	@python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS) $(if $(BENCH_BOUNDS_RST),--rst $(BENCH_BOUNDS_RST))
-	@python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS) $(if $(ECO_BENCH_BOUNDS_RST),--rst $(ECO_BENCH_BOUNDS_RST))
 
 # Hung runs at each level's periods, each of which must stop on the watchdog that its pacing names
 .PHONY: bench-hang
@@ -127,9 +126,8 @@ PAIR_DIR := $(CHECKS)/pair
 VIEW_CORNERS_asap7 := ss tt ff
 VIEW_CORNERS_ihp := slow typ fast
 VIEW_CORNERS_asap7_1g5 := $(VIEW_CORNERS_asap7)
-$(foreach level,$(ECO_LEVELS),$(eval VIEW_CORNERS_$(level) := $(VIEW_CORNERS_$(BASE_$(level)))))
-# Name under which the two-instance files of pair/ know a level: an ECO level has its base level's
-$(foreach level,$(ALL_LEVELS),$(eval PAIR_LEVEL_$(level) := $(or $(BASE_$(level)),$(level))))
+# Name under which the two-instance files of pair/ know a level
+$(foreach level,$(ALL_LEVELS),$(eval PAIR_LEVEL_$(level) := $(level)))
 $(foreach level,$(ALL_LEVELS),$(eval FINAL_DB_$(level) ?= $(BUILD)/$(level)/6_2_final.odb))
 $(foreach level,$(ALL_LEVELS),$(eval FINAL_SPEF_$(level) ?= $(BUILD)/$(level)/6_2_final.spef))
 $(foreach level,$(ALL_LEVELS),$(eval FINAL_NETLIST_$(level) ?= $(BUILD)/$(level)/6_2_final.v))
@@ -210,8 +208,50 @@ cell-count: $(addprefix cell-count-,$(ALL_LEVELS))
 define cell_count_rules
 cell-count-$(1): $(FINAL_DB_$(1)) scripts/cell_count.tcl
 	@mkdir -p $(CELL_COUNT_DIR)
-	@$(if $(BASE_$(1)),ECO_START_DEF=$(BUILD)/$(BASE_$(1))/6_2_final.def) \
-	  tclsh scripts/cell_count.tcl $(1) $(BUILD)/$(1) $(CELL_COUNT_DIR)/$(1).csv | grep -v counting
+	@tclsh scripts/cell_count.tcl $(1) $(BUILD)/$(1) $(CELL_COUNT_DIR)/$(1).csv | grep -v counting
 .PHONY: cell-count-$(1)
 endef
 $(foreach level,$(ALL_LEVELS),$(eval $(call cell_count_rules,$(level))))
+
+# The planted RESULT faults of tests/faults, each applied to its own copy of the sources, against every testbench
+# run of a level in the four-state simulator: each fault must end at least one run on the testbench's own BENCH FAIL
+# line. result-faults-bad gives the check two bad inputs, an equivalent rewrite and a fault that only breaks
+# compilation, and passes only when the check fails on each of them.
+RESULT_FAULTS := $(sort $(wildcard tests/faults/result_*.patch))
+RESULT_FAULTS_BAD := tests/cases/result_fault_equivalent.patch tests/cases/result_fault_syntax.patch
+.PHONY: result-faults result-faults-bad
+result-faults: $(addprefix result-faults-,$(LEVELS))
+define result_fault_rules
+result-faults-$(1): $(CHECKS)/cells/$(1).f
+	$$(require_simulator)
+	@test -n "$(RESULT_FAULTS)" || { echo "result faults: no tests/faults/result_*.patch"; exit 2; }
+	@SIMULATOR="$$(SIMULATOR)" python3 scripts/result_faults.py $(1) $(CHECKS)/cells/$(1).f \
+	  $(CHECKS)/result_faults/$(1) designs/sts_corr_$(1).json . $(RESULT_FAULTS)
+.PHONY: result-faults-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call result_fault_rules,$(level))))
+
+result-faults-bad: $(CHECKS)/cells/asap7.f
+	$(require_simulator)
+	@for patch in $(RESULT_FAULTS_BAD); do \
+	  SIMULATOR="$(SIMULATOR)" python3 scripts/result_faults.py asap7 $(CHECKS)/cells/asap7.f \
+	    $(CHECKS)/result_faults_bad/$$(basename $$patch .patch) designs/sts_corr_asap7.json . $$patch \
+	    >$(CHECKS)/result_faults_bad.$$(basename $$patch .patch).log 2>&1; status=$$?; \
+	  sed 's/^/  /' $(CHECKS)/result_faults_bad.$$(basename $$patch .patch).log; \
+	  if [ $$status -eq 1 ] && grep -q '^RESULT FAULTS FAIL' $(CHECKS)/result_faults_bad.$$(basename $$patch .patch).log; then \
+	    echo "result faults bad: the check refused $$patch"; \
+	  else echo "result faults bad: FAIL, the check did not refuse $$patch (exit $$status)"; exit 1; fi; \
+	done
+
+# The spare check of the floorplan check on faulty copies of a level's DEF, the routed one unless SPARE_FAULTS_DEF
+# names another
+SPARE_FAULTS_DEF ?=
+.PHONY: spare-faults
+spare-faults: $(addprefix spare-faults-,$(LEVELS))
+define spare_fault_rules
+spare-faults-$(1):
+	@python3 scripts/spare_faults.py $(1) $$(or $$(SPARE_FAULTS_DEF),$(BUILD)/$(1)/6_2_final.def) \
+	  $(BUILD)/$(1)/scan_chains.txt $(CHECKS)/spare_faults/$(1)
+.PHONY: spare-faults-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call spare_fault_rules,$(level))))

@@ -8,12 +8,10 @@ CI_JOBS ?= 6
 
 # Every step of every level, none of them a file
 CI_STEPS := $(foreach level,$(CI_LEVELS),ci-function-$(level) ci-place-$(level) ci-equiv-$(level) ci-early-$(level) ci-floorplan-$(level)) \
+  $(foreach level,$(CI_LEVELS),ci-spare-faults-$(level)) \
   $(foreach level,$(CI_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level) ci-bench-hang-$(level)) \
-  ci-bench-bounds ci-pin-compat ci-eco-sources \
-  $(foreach level,$(ECO_LEVELS),ci-function-$(level) ci-eco-$(level)) \
-  $(foreach level,$(ECO_LEVELS),ci-bench-sim-$(level) ci-enable-faults-$(level) ci-bench-hang-$(level)) \
-  $(foreach level,$(ECO_LEVELS),ci-result-faults-$(level)) ci-result-faults-bad \
-  ci-bench-bounds-eco
+  $(foreach level,$(CI_LEVELS),ci-result-faults-$(level)) ci-result-faults-bad \
+  ci-bench-bounds ci-pin-compat
 .SECONDARY: $(CI_STEPS)
 
 # Run one step into its log and record PASS or FAIL, so that make goes on with the others
@@ -58,11 +56,11 @@ ci-bench-bounds: $(foreach level,$(CI_LEVELS),ci-bench-sim-$(level))
 ci-bench-hang-%: ci-bench-sim-%
 	$(call ci_step,$(MAKE) --no-print-directory bench-hang-$*)
 
-# The planted RESULT faults against the patched testbench, and the fault check's own bad inputs; after the
-# testbench step, for the cell model list
+# The planted RESULT faults against the testbench, and the fault check's own bad inputs; after the testbench step,
+# for the cell model list
 ci-result-faults-%: ci-bench-sim-%
 	$(call ci_step,$(MAKE) --no-print-directory result-faults-$*)
-ci-result-faults-bad: ci-bench-sim-asap7_eco
+ci-result-faults-bad: ci-bench-sim-asap7
 	$(call ci_step,$(MAKE) --no-print-directory result-faults-bad)
 
 # Clock gate enables held at 0 against the testbench
@@ -86,27 +84,12 @@ ci-early-%: ci-place-%
 ci-floorplan-%: ci-place-%
 	$(call ci_step,KIT=$* DEF_FILE=$(BUILD)/$*/3_4_detail_place.def CHAIN_FILE=$(BUILD)/$*/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
 
-# Committed LEF views of the two ASAP7 grades and of their ECO levels, the check on faulty copies, and each ECO
-# level's view against its base level's
+# Spare check of the floorplan check on faulty copies of the placed DEF
+ci-spare-faults-%: ci-place-%
+	$(call ci_step,$(MAKE) --no-print-directory SPARE_FAULTS_DEF=$(BUILD)/$*/3_4_detail_place.def spare-faults-$*)
+
+# Committed LEF views: the two ASAP7 grades against each other, each level against its release 1.3 LEF, and the
+# check on faulty copies of both references
 ci-pin-compat:
 	$(call ci_step,$(MAKE) --no-print-directory pin-compat && $(MAKE) --no-print-directory pin-compat-faults \
-	  && $(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=views/asap7_eco/sts_corr.lef \
-	    PIN_COMPAT_CANDIDATE=views/asap7_1g5_eco/sts_corr.lef pin-compat \
-	  && $(MAKE) --no-print-directory ECO_LEF_DIR=views eco-lef)
-
-# Patched copies of the RTL, testbench and model, made once for every step of the ECO levels
-ci-eco-sources:
-	$(call ci_step,$(MAKE) --no-print-directory eco-sources)
-$(foreach level,$(ECO_LEVELS),$(eval ci-function-$(level) ci-bench-sim-$(level): ci-eco-sources))
-
-# Netlist patch on the base level's stitched layout against the patched RTL, and the constraints and taps on it
-define ci_eco_rules
-ci-eco-$(1): ci-place-$(BASE_$(1)) ci-eco-sources
-	$$(call ci_step,$(MAKE) --no-print-directory THREADS=$(CI_THREADS) $(1)-patch-equiv \
-	  && signoff run signoff/sts_corr_$(1).toml --early $(BUILD)/$(1)/ci/patched.def -j $(CI_THREADS) --out $(CI_DIR)/$(1)_early)
-endef
-$(foreach level,$(ECO_LEVELS),$(eval $(call ci_eco_rules,$(level))))
-
-# Each run's use of its watchdog bounds on the patched testbench
-ci-bench-bounds-eco: $(foreach level,$(ECO_LEVELS),ci-bench-sim-$(level))
-	$(call ci_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS))
+	  && $(MAKE) --no-print-directory pins-release && $(MAKE) --no-print-directory pins-release-faults)

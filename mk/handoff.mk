@@ -7,7 +7,6 @@ HANDOFF_MODES := func shift
 VIEW_CLOCK_SLEW_asap7 := 20
 VIEW_CLOCK_SLEW_ihp := 0.2
 VIEW_CLOCK_SLEW_asap7_1g5 := $(VIEW_CLOCK_SLEW_asap7)
-$(foreach level,$(ECO_LEVELS),$(eval VIEW_CLOCK_SLEW_$(level) := $(VIEW_CLOCK_SLEW_$(BASE_$(level)))))
 # Constraints of each mode
 $(foreach level,$(ALL_LEVELS),$(eval MODE_SDC_$(level)_func := $(SDC_$(level))))
 $(foreach level,$(ALL_LEVELS),$(eval MODE_SDC_$(level)_shift := $(SHIFT_SDC_$(level))))

@@ -35,3 +35,19 @@ pin-compat-faults:
 	done <$(PIN_FAULT_DIR)/cases.txt; \
 	if [ $$failed = 0 ]; then echo "pin compat faults: PASS, $$(wc -l <$(PIN_FAULT_DIR)/cases.txt) cases"; \
 	else echo "pin compat faults: FAIL"; exit 1; fi
+
+# Each level's LEF pins and outline against its release 1.3 LEF (tests/pins), from the committed views or, with
+# PINS_RELEASE_DIR, from views just built
+PINS_RELEASE_DIR ?= views
+.PHONY: pins-release pins-release-faults
+pins-release: $(addprefix pins-release-,$(LEVELS))
+define pins_release_rules
+pins-release-$(1):
+	@python3 scripts/pin_compat.py tests/pins/sts_corr_$(1)_release_1.3.lef $(PINS_RELEASE_DIR)/$(1)/sts_corr.lef
+.PHONY: pins-release-$(1)
+endef
+$(foreach level,$(LEVELS),$(eval $(call pins_release_rules,$(level))))
+
+# The same check on faulty copies of the ASAP7 reference
+pins-release-faults:
+	@$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=tests/pins/sts_corr_asap7_release_1.3.lef pin-compat-faults

@@ -32,8 +32,7 @@ SIGNOFF_STEPS := signoff-build \
   $(foreach level,$(ALL_LEVELS),signoff-run-$(level)) \
   $(foreach level,$(ALL_LEVELS),signoff-floorplan-$(level) signoff-clocks-$(level) signoff-scan-$(level) signoff-reset-$(level) \
     signoff-bench-sim-$(level) signoff-enable-faults-$(level) signoff-pair-$(level) signoff-scan-enable-$(level) signoff-cells-$(level)) \
-  $(foreach level,$(ECO_LEVELS),signoff-frozen-wires-$(level)) \
-  signoff-bench-bounds signoff-bench-bounds-eco signoff-pin-compat signoff-pin-compat-eco
+  signoff-bench-bounds signoff-pin-compat signoff-pins-release signoff-result-faults
 
 .PHONY: signoff power-sources $(SIGNOFF_STEPS)
 signoff:
@@ -57,23 +56,18 @@ signoff-bench-bounds:
 	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(LEVELS) \
 	  && $(MAKE) --no-print-directory $(addprefix bench-hang-,$(LEVELS)))
 
-# The same on the ECO levels, whose testbench is the patched one
-signoff-bench-bounds-eco:
-	$(call signoff_step,python3 scripts/bench_bounds.py $(CHECKS)/bench_sim $(ECO_LEVELS) \
-	  && $(MAKE) --no-print-directory $(addprefix bench-hang-,$(ECO_LEVELS)))
-
-# Each ECO level's wires, cells and fillers outside the patch, against its base level's routed DEF
-$(foreach level,$(ECO_LEVELS),$(eval signoff-frozen-wires-$(level): ; \
-  $$(call signoff_step,$(MAKE) --no-print-directory $(level)-frozen-wires)))
-
-# Built LEF views of the two ASAP7 grades, and of their ECO levels, each of which must also equal its base level's
+# Built LEF views of the two ASAP7 grades
 signoff-pin-compat:
 	$(call signoff_step,$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=$(CHECKS)/views/asap7/sts_corr.lef \
 	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5/sts_corr.lef pin-compat)
 
-signoff-pin-compat-eco:
-	$(call signoff_step,$(MAKE) --no-print-directory PIN_COMPAT_REFERENCE=$(CHECKS)/views/asap7_eco/sts_corr.lef \
-	  PIN_COMPAT_CANDIDATE=$(CHECKS)/views/asap7_1g5_eco/sts_corr.lef pin-compat && $(MAKE) --no-print-directory eco-lef)
+# Each level's built LEF pins and outline against its release 1.3 LEF, and the check on faulty copies
+signoff-pins-release:
+	$(call signoff_step,$(MAKE) --no-print-directory PINS_RELEASE_DIR=$(CHECKS)/views pins-release pins-release-faults)
+
+# The planted RESULT faults against every testbench run of each level, and the fault check's own bad inputs
+signoff-result-faults:
+	$(call signoff_step,$(MAKE) --no-print-directory result-faults result-faults-bad)
 
 # Supply feed points where the chip's straps cross the block's top straps
 # The file is generated from the routed grid and committed; a change to it shows in the checkout.
@@ -88,21 +82,6 @@ signoff-sources-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call sources_rules,$(level))))
 
-# An ECO level keeps its base level's grid, so its feed points must equal the base level's committed ones
-define eco_sources_rules
-power-sources-$(1): $(BUILD)/$(1)/6_2_final.odb scripts/power_sources.py
-	@mkdir -p $(BUILD)/$(1)/reports
-	python3 scripts/power_sources.py $(BASE_$(1)) $(BUILD)/$(1)/6_2_final.def $(BUILD)/$(1)/reports/power.toml
-	tail -n +2 signoff/sts_corr_$(BASE_$(1)).power.toml >$(BUILD)/$(1)/reports/power.base
-	tail -n +2 $(BUILD)/$(1)/reports/power.toml >$(BUILD)/$(1)/reports/power.eco
-	diff $(BUILD)/$(1)/reports/power.base $(BUILD)/$(1)/reports/power.eco
-	@echo "power sources: $(1) has the feed points of signoff/sts_corr_$(BASE_$(1)).power.toml"
-.PHONY: power-sources-$(1)
-
-signoff-sources-$(1):
-	$$(call signoff_step,$(MAKE) --no-print-directory power-sources-$(1))
-endef
-$(foreach level,$(ECO_LEVELS),$(eval $(call eco_sources_rules,$(level))))
 
 # The sign-off command on each level, then the project's own checks of that level
 define signoff_level_rules
@@ -110,9 +89,9 @@ signoff-run-$(1):
 	$$(call signoff_step,signoff run signoff/sts_corr_$(1).toml -j $(SIGNOFF_THREADS) $(if $(RECORD),--record) $(if $(RELEASE),--release))
 
 signoff-floorplan-$(1):
-	$$(call signoff_step,KIT=$(1) DEF_FILE=$(BUILD)/$(1)/$(if $(BASE_$(1)),6_2_final,3_4_detail_place).def \
+	$$(call signoff_step,KIT=$(1) DEF_FILE=$(BUILD)/$(1)/6_2_final.def \
 	  CHAIN_FILE=$(BUILD)/$(1)/scan_chains.txt \
-	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl)
+	  openroad -no_init -no_splash -exit scripts/check_floorplan.tcl && $(MAKE) --no-print-directory spare-faults-$(1))
 
 signoff-clocks-$(1):
 	$$(call signoff_step,$(MAKE) --no-print-directory $(1)-clocks && cat $(BUILD)/$(1)/reports/*.clocks)

@@ -49,11 +49,6 @@ set steps {
   6_2_final final
 }
 
-# An ECO level counts its start, the base level's final layout, and its own
-if {[info exists ::env(ECO_START_DEF)]} {
-  set steps [list $::env(ECO_START_DEF) "start of the ECO" 6_2_final "after the ECO"]
-}
-
 # Class of a placed cell, from the name that its step gave it
 # Fill, decap, taps and end caps are physical cells, which the placed count leaves out.
 proc cell_class {name master} {
@@ -69,7 +64,7 @@ proc cell_class {name master} {
     fanout* repair max_* repair load* repair wire* repair
     ANTENNA* antenna
     tie_* tie
-    eco_result_* eco
+    spare_g* spare
   } {
     if {[string match $pattern $name]} {
       return $class
@@ -124,7 +119,7 @@ proc count_def {file} {
   return $counts
 }
 
-set classes {synthesized tie port repair clock hold antenna eco}
+set classes {synthesized tie port repair clock hold antenna spare}
 set columns [concat step placed area $classes flops scan_flops clock_gates]
 set output [open $out_file w]
 puts $output "# placed cells after each layout step of $kit, by the class of their names"

@@ -170,6 +170,7 @@ try {
   source $project/flow/design.tcl
   set utilization_setting $utilization
   source $project/flow/$kit.tcl
+  source $project/flow/spares.tcl
   set limits_file $project/signoff/sts_corr_$kit.limits.toml
   set file [open $limits_file]
   set limits [read $file]
@@ -616,6 +617,197 @@ try {
   }
   item chains_ends [expr {[llength $first_stages] > 0 && [llength $ends_on_first] == 0}] \
     "[llength $first_stages] synchronizer first stages, [llength $ends_on_first] chains end on one [some $ends_on_first]"
+
+  # Spare cells against the committed list of the level
+  # The list is the flow's spares.txt of the recorded layout: each spare with its master, place and orientation, and
+  # each tied input with its net.
+  set spare_list [expr {[info exists ::env(SPARE_LIST)] ? $::env(SPARE_LIST) : "$project/doc/spares/sts_corr_$kit.txt"}]
+  set file [open $spare_list]
+  set listed [dict create]
+  set listed_ties [dict create]
+  set spare_name ""
+  while {[gets $file line] >= 0} {
+    if {[regexp {^#} $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^(spare_g\d+) (north|middle) (\S+) (\S+) ([-0-9.]+) ([-0-9.]+) (\S+)$} $line -> group place spare_name master x y orient]} {
+      dict set listed $spare_name [list $group $place $master $x $y $orient]
+      dict set listed_ties $spare_name {}
+    } elseif {$spare_name ne "" && [regexp {^  (\S+) (\S+)$} $line -> pin net]} {
+      dict lappend listed_ties $spare_name $pin $net
+    } else {
+      error "cannot read line of $spare_list: $line"
+    }
+  }
+  close $file
+  if {[dict size $listed] == 0} {
+    error "$spare_list lists no spare"
+  }
+  set groups {}
+  set spare_flops {}
+  dict for {name entry} $listed {
+    lassign $entry group place master
+    dict set groups $group $place
+    if {[$::block findInst $name] ne "NULL" && [[[$::block findInst $name] getMaster] findMTerm $scan_in_pin] ne "NULL"} {
+      lappend spare_flops $name
+    }
+  }
+
+  # Each listed spare present, of its master, at its place and orientation, fixed; no other spare in the layout
+  set place_faults {}
+  dict for {name entry} $listed {
+    lassign $entry group place master x y orient
+    if {![dict exists $instances $name]} {
+      lappend place_faults "$name missing"
+      continue
+    }
+    set inst [dict get $instances $name]
+    lassign [$inst getLocation] inst_x inst_y
+    if {[[$inst getMaster] getName] ne $master} {
+      lappend place_faults "$name is [[$inst getMaster] getName], listed $master"
+    }
+    if {abs([microns $inst_x] - $x) > 0.0005 || abs([microns $inst_y] - $y) > 0.0005 || [$inst getOrient] ne $orient} {
+      lappend place_faults [format "%s at %.3f %.3f %s, listed %.3f %.3f %s" $name [microns $inst_x] [microns $inst_y] \
+        [$inst getOrient] $x $y $orient]
+    }
+    if {![$inst isFixed]} {
+      lappend place_faults "$name not fixed"
+    }
+  }
+  dict for {name inst} $instances {
+    if {[string match spare_g* $name] && ![dict exists $listed $name]} {
+      lappend place_faults "$name not listed"
+    }
+  }
+  set north [llength [lsearch -all [dict values $groups] north]]
+  set middle [llength [lsearch -all [dict values $groups] middle]]
+  item spares_place [expr {[llength $place_faults] == 0}] \
+    "[dict size $listed] spares listed in [dict size $groups] groups ($north north, $middle middle), [llength $place_faults] missing, moved, of another master or unlisted [some $place_faults]"
+
+  # Tie nets: each driven by one tie cell of its group, with at most 8 loads, all of that group
+  set tie_faults {}
+  set tie_nets [dict create]
+  foreach net [$::block getNets] {
+    if {[regexp {^(spare_g\d+)_tie} [$net getName] -> group]} {
+      dict set tie_nets [$net getName] $group
+      set drivers {}
+      set loads 0
+      foreach iterm [$net getITerms] {
+        set owner [plain [[$iterm getInst] getName]]
+        if {[$iterm isOutputSignal]} {
+          lappend drivers $owner
+        } else {
+          incr loads
+          if {![string match ${group}_* $owner]} {
+            lappend tie_faults "[$net getName] reaches $owner"
+          }
+        }
+      }
+      if {[llength [$net getBTerms]] > 0} {
+        lappend tie_faults "[$net getName] reaches a port"
+      }
+      if {[llength $drivers] != 1 || ![string match ${group}_tie* [lindex $drivers 0]]} {
+        lappend tie_faults "[$net getName] driven by [join $drivers ,]"
+      }
+      if {$loads > 8} {
+        lappend tie_faults "[$net getName] has $loads loads"
+      }
+    }
+  }
+
+  # Logic cells: every input on its group's tie net, as listed; output open
+  set logic_faults {}
+  set logic_count 0
+  dict for {name entry} $listed {
+    if {![dict exists $instances $name] || [string match *_tie* $name] || $name in $spare_flops} {
+      continue
+    }
+    incr logic_count
+    set inst [dict get $instances $name]
+    set group [lindex $entry 0]
+    set ties [dict get $listed_ties $name]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal]} {
+        if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+          lappend logic_faults "$name/$pin drives [$net getName]"
+        }
+      } elseif {$net eq "NULL" || ![dict exists $ties $pin] || [$net getName] ne [dict get $ties $pin]
+          || ![dict exists $tie_nets [$net getName]] || [dict get $tie_nets [$net getName]] ne $group} {
+        lappend logic_faults "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+  }
+  item spares_logic [expr {[llength $logic_faults] == 0 && [llength $tie_faults] == 0 && $logic_count > 0}] \
+    "$logic_count spare logic cells on [dict size $tie_nets] tie nets of their groups: [llength $logic_faults] inputs off their tie net or outputs driving, [llength $tie_faults] tie net faults [some [concat $logic_faults $tie_faults]]"
+
+  # Flops: data and reset on their tie nets as listed, clock on an ungated leaf of the clock port, in a chain
+  # The clock is traced from the flop's clock pin through buffers and inverters alone; a clock gate on the way fails.
+  set flop_faults {}
+  foreach name $spare_flops {
+    if {![dict exists $instances $name]} {
+      continue
+    }
+    set inst [dict get $instances $name]
+    set group [lindex [dict get $listed $name] 0]
+    set ties [dict get $listed_ties $name]
+    if {[llength $ties] == 0} {
+      lappend flop_faults "$name has no tied input listed"
+    }
+    foreach {pin net_name} $ties {
+      set iterm [$inst findITerm $pin]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+      if {$net eq "NULL" || [$net getName] ne $net_name || ![dict exists $tie_nets $net_name]
+          || [dict get $tie_nets $net_name] ne $group} {
+        lappend flop_faults "$name/$pin on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+      }
+    }
+    set root ""
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} {
+        set root [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq ""} {
+        set root "an undriven net"
+        break
+      }
+      set inputs {}
+      foreach other [$driver getITerms] {
+        if {[$other isInputSignal] && [$other getSigType] eq "SIGNAL"} {
+          lappend inputs $other
+        }
+      }
+      if {[llength $inputs] != 1} {
+        set root "[plain [$driver getName]] ([[$driver getMaster] getName])"
+        break
+      }
+      set net [[lindex $inputs 0] getNet]
+    }
+    if {$root ne $spare_clock} {
+      lappend flop_faults "$name clocked from $root"
+    }
+    if {![dict exists $members $name]} {
+      lappend flop_faults "$name in no chain"
+    }
+    set scan_in [$inst findITerm $scan_in_pin]
+    if {[$scan_in getNet] eq "NULL" || [driver_of [$scan_in getNet]] eq ""} {
+      lappend flop_faults "$name/$scan_in_pin undriven"
+    }
+  }
+  item spares_flops [expr {[llength $flop_faults] == 0 && [llength $spare_flops] == [dict size $groups]}] \
+    "[llength $spare_flops] spare flops in [dict size $groups] groups: [llength $flop_faults] with data or reset off their tie net, clock not on an ungated leaf of $spare_clock, or in no chain [some $flop_faults]"
 } on error message {
   puts "check_floorplan: FAIL, cannot finish: $message"
   exit 2

@@ -3,7 +3,7 @@
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
 set pair_dir [file normalize [file join [file dirname [info script]] .. pair]]
 set kit $::env(KIT)
-# An ECO level reads the two-instance constraints of its base level
+# PAIR_LEVEL names the level whose two-instance constraints are read, by default the level itself
 set pair_level $kit
 if {[info exists ::env(PAIR_LEVEL)]} {
   set pair_level $::env(PAIR_LEVEL)

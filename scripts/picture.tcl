@@ -1,4 +1,4 @@
-# Placed layout picture
+# Layout pictures: placed (units coloured), routed (clock nets marked) or spares (spare groups marked)
 
 set kit $::env(KIT)
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
@@ -39,18 +39,12 @@ if {$view eq "routed"} {
 for {set lane 0} {$lane < 16 && $view eq "placed"} {incr lane} {
   select -type Inst -name "g_lane??${lane}??.*" -highlight [expr {$lane % 2}]
 }
-# Mark the cells of the RESULT ECO and the nets that it routed, over the north band
-if {$view eq "eco"} {
-  if {[info exists ::env(CHANGED_NETS)]} {
-    set list_file [open $::env(CHANGED_NETS)]
-    foreach name [split [string trim [read $list_file]] \n] {
-      select -type Net -name $name -highlight 1
-    }
-    close $list_file
+# Mark the spare groups in yellow over the other cells in one colour
+if {$view eq "spares"} {
+  foreach pattern {g_lane* u_*} {
+    select -type Inst -name $pattern -highlight 6
   }
-  foreach pattern {eco_result_data* eco_result_select* eco_result_error*} {
-    select -type Inst -name $pattern -highlight 0
-  }
+  select -type Inst -name "spare_g*" -highlight 1
 }
 if {$view eq "placed"} {
   select -type Inst -name "u_combine.*" -highlight 2
@@ -67,29 +61,6 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $dbu}}]
 set resolution [expr {double([$die dy]) / $dbu / 380}]
-# Show the part of the north band that holds the ECO's cells, with a margin of a tenth of the die's width
-if {$view eq "eco"} {
-  set box {}
-  foreach inst [$block getInsts] {
-    if {[regexp {^eco_result_(data|select|error)} [$inst getName]]} {
-      set cell [$inst getBBox]
-      if {$box eq ""} {
-        set box [list [$cell xMin] [$cell yMin] [$cell xMax] [$cell yMax]]
-      } else {
-        set box [list [expr {min([lindex $box 0], [$cell xMin])}] [expr {min([lindex $box 1], [$cell yMin])}] \
-          [expr {max([lindex $box 2], [$cell xMax])}] [expr {max([lindex $box 3], [$cell yMax])}]]
-      }
-    }
-  }
-  if {$box eq ""} {
-    error "picture: the layout holds no cell of the ECO"
-  }
-  set margin [expr {[$die dx] / 10}]
-  set area [list [expr {max([$die xMin], [lindex $box 0] - $margin)}] [expr {max([$die yMin], [lindex $box 1] - $margin)}] \
-    [expr {min([$die xMax], [lindex $box 2] + $margin)}] [expr {min([$die yMax], [lindex $box 3] + $margin)}]]
-  set area [lmap value $area {expr {double($value) / $dbu}}]
-  set resolution [expr {([lindex $area 2] - [lindex $area 0]) / 1000}]
-}
 save_image -area $area -resolution $resolution $::env(IMAGE_FILE)
 
 # Mark the image as generated, in a text chunk behind the header

@@ -23,7 +23,6 @@ foreach file [concat [list $model_list] $sources] {
 }
 set periods {
   asap7 {0.801 4.0} ihp {5.341 20.0} asap7_1g5 {0.6677 4.0}
-  asap7_eco {0.801 4.0} ihp_eco {5.341 20.0} asap7_1g5_eco {0.6677 4.0}
 }
 if {![dict exists $periods $kit]} {
   fail "unknown level $kit"

@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
-"""Planted faults of the RESULT register, each of which the patched testbench must catch.
+"""Planted faults of the RESULT register, each of which the testbench must catch.
 
-Each fault is a patch of the patched sources (tests/faults/result_*.patch, paths as build/eco_src/...). For each one
-this script copies the patched RTL, testbench and model (ECO_SRC/rtl and ECO_SRC/tb) into a folder of its own,
+Each fault is a patch of the sources for patch -p1 (tests/faults/result_*.patch, paths as rtl/... and tb/...). For
+each one this script copies the RTL, testbench and model (SOURCES/rtl and SOURCES/tb) into a folder of its own,
 applies the fault there, writes a copy of the level's design description that names the faulty copy, and runs every
 bench run of the level in the four-state simulator through scripts/bench_sim.tcl (SIMULATOR command).
 
@@ -25,14 +25,14 @@ def main():
     parser.add_argument("model_list")
     parser.add_argument("work_dir")
     parser.add_argument("design")
-    parser.add_argument("eco_src", help="folder of the patched sources, as the design description names it")
+    parser.add_argument("sources", help="folder that holds rtl/ and tb/, as the design description names them")
     parser.add_argument("faults", nargs="+", help="fault patches")
     parser.add_argument("--timeout", type=int, default=600, help="seconds the runs of one fault may take")
     args = parser.parse_args()
 
     design_file = pathlib.Path(args.design)
     design = json.loads(design_file.read_text())
-    prefix = args.eco_src.rstrip("/") + "/"
+    prefix = "" if args.sources.rstrip("/") in ("", ".") else args.sources.rstrip("/") + "/"
     named = list(design["files"]) + list(design["bench"]["files"])
     outside = [name for name in named if not name.startswith(prefix)]
     if outside:
@@ -41,8 +41,8 @@ def main():
         return 2
     for folder in ("rtl", "tb"):
         if not (pathlib.Path(prefix) / folder).is_dir():
-            print(f"result faults: no {prefix}{folder}; build the patched sources first")
-            print(f"RESULT FAULTS FAIL: {args.level}: no patched sources")
+            print(f"result faults: no {prefix}{folder}")
+            print(f"RESULT FAULTS FAIL: {args.level}: no sources")
             return 2
 
     work = pathlib.Path(args.work_dir)
@@ -57,18 +57,18 @@ def main():
         fault_dir = work / name
         source = fault_dir / "src"
         for folder in ("rtl", "tb"):
-            shutil.copytree(pathlib.Path(prefix) / folder, source / folder)
+            shutil.copytree(pathlib.Path(prefix or ".") / folder, source / folder)
         if not patch_path.is_file():
             failures.append(f"{name}: no patch {patch}")
             continue
         with patch_path.open() as stream:
-            applied = subprocess.run(["patch", "-d", str(source), "-p3", "--batch", "--forward",
+            applied = subprocess.run(["patch", "-d", str(source), "-p1", "--batch", "--forward",
                                       "--no-backup-if-mismatch"], stdin=stream, capture_output=True, text=True)
         if applied.returncode != 0:
             failures.append(f"{name}: the patch does not apply: {applied.stdout.strip()[-300:]}")
             continue
 
-        # The design description with the faulty copy in place of the patched sources
+        # The design description with the faulty copy in place of the sources
         faulty = json.loads(json.dumps(design))
         faulty["files"] = [str(source / name_[len(prefix):]) for name_ in design["files"]]
         faulty["bench"]["files"] = [str(source / name_[len(prefix):]) for name_ in design["bench"]["files"]]

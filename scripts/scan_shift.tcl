@@ -63,7 +63,7 @@ puts $output [file join $script_dir scan_shift.sv]
 close $output
 
 # Run the bench in shift mode at the kit's shift period
-set period_ns [dict get {asap7 10.0 ihp 40.0 asap7_1g5 10.0 asap7_eco 10.0 ihp_eco 40.0 asap7_1g5_eco 10.0} $kit]
+set period_ns [dict get {asap7 10.0 ihp 40.0 asap7_1g5 10.0} $kit]
 set plusargs [list +period_ns=$period_ns]
 dict for {number chain} $chains {
   lassign $chain clock length parity

@@ -25,6 +25,77 @@ max = 12.3
 figure = "utilisation_pct"
 max = 58.0
 
+# Planted RESULT faults: each patch of tests/faults (patch -p1, its first line says what it breaks) is planted in
+# sign-off's copy of the project, and the testbench must fail on it at this level's periods. They are field bits held
+# at 0 or 1, reserved bits set, the decodes, fields traded or shifted, and the result copied one cycle late.
+[[fault]]
+patch = "tests/faults/result_first_code_bit7_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_first_tap_bit0_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_first_tap_bit5_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_full_inverted.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_full_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_late_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_late_cycle_no_reset.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_peak_bit0_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_peak_bit7_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_peak_tap_bit5_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_reserved_bit14_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_reserved_bit23_high.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_shift.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_taps_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_unmapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_word7.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/result_writable.patch"
+fails = "bench"
+
 # Modes
 [[mode]]
 name = "func"
