@@ -184,6 +184,39 @@ proc spare_pack {insts aim} {
   return $placed
 }
 
+# Scan enable net of the flop nearest an aim whose net has room for one more load
+# Global placement has already buffered scan_en, and the later repair leaves the port's own net alone, since the
+# constraints hold it constant, so a spare flop joins the tree at a leaf and never at the port.
+proc spare_enable_net {aim port_net} {
+  lassign $aim aim_x aim_y
+  set limit [fanout_limit]
+  set best ""
+  set best_distance Inf
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
+    set enable [$inst findITerm $::scan_enable_pin]
+    if {$enable eq "NULL" || [$enable getNet] eq "NULL" || [$enable getNet] eq $port_net} {
+      continue
+    }
+    set net [$enable getNet]
+    if {$limit > 0 && [llength [net_inputs $net]] >= $limit} {
+      continue
+    }
+    lassign [spare_centre $inst] x y
+    set distance [expr {abs($x - $aim_x) + abs($y - $aim_y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no scan enable net with room for a spare flop"
+  }
+  return $best
+}
+
 # Make, tie and place every group, and write the list of spares
 # The flop stays free of dont_touch, because the tree builder and scan stitching must connect its clock and scan
 # pins; the logic and tie cells and the tie nets are dont_touch. The floorplan check compares the routed layout with
@@ -238,7 +271,7 @@ proc make_spares {} {
       set flop [odb::dbInst_create $block [dict get $masters $::spare_flop] ${group}_flop]
       lappend members $flop
       [$flop findITerm CLK] connect $clock_net
-      [$flop findITerm $::scan_enable_pin] connect $enable_net
+      [$flop findITerm $::scan_enable_pin] connect [spare_enable_net $aim $enable_net]
       lappend low_loads [$flop findITerm D]
       foreach pin $::spare_flop_high {
         lappend high_loads [$flop findITerm $pin]

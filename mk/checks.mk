@@ -255,3 +255,22 @@ spare-faults-$(1):
 .PHONY: spare-faults-$(1)
 endef
 $(foreach level,$(LEVELS),$(eval $(call spare_fault_rules,$(level))))
+
+# ASAP7 DRC windows over more seeds
+# Sign-off's drc check draws 36 of the die's 120 windows for each seed. drc-seeds-<level> runs it alone for each
+# seed of DRC_SEEDS, and drc-windows-<level> lists which folders drew each window, the level's whole sign-off
+# folder included, and fails while any window is drawn by none.
+DRC_SEEDS ?= $(shell seq 2 21)
+DRC_SEED_DIR := $(BUILD)/drc_seeds
+DRC_SEED_JOBS ?= 4
+ASAP7_BASE_LEVELS := $(foreach level,$(LEVELS),$(if $(filter asap7,$(KIT_$(level))),$(level)))
+define drc_seed_rules
+drc-seeds-$(1):
+	@bash scripts/drc_seeds.sh $(1) $(DRC_SEED_DIR)/$(1) $(DRC_SEED_JOBS) $(DRC_SEEDS)
+
+drc-windows-$(1):
+	@$$$${PYTHON_EXE:-python3} scripts/drc_windows.py --cols 10 --rows 12 --def $(BUILD)/$(1)/6_2_final.def \
+	  $(BUILD)/signoff/sts_corr_$(1) $(addprefix $(DRC_SEED_DIR)/$(1)/seed,$(DRC_SEEDS))
+.PHONY: drc-seeds-$(1) drc-windows-$(1)
+endef
+$(foreach level,$(ASAP7_BASE_LEVELS),$(eval $(call drc_seed_rules,$(level))))

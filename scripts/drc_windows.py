@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Which grid windows of the die sign-off's windowed DRC ran on, and whether they hold an ECO's patch.
+"""Which grid windows of the die sign-off's windowed DRC ran on, and whether they hold a patch.
 
 Sign-off runs ASAP7's deck on a drawn subset of the die's windows and leaves each window's clip in
 <out>/drc/window<N>.gds. This script reads those clips from one or more sign-off output folders (one
@@ -10,6 +10,9 @@ with --prefix (fillers aside) and every routed segment of the changed nets, samp
 prints how many of them lie in a drawn window, and exits with 1 if any lies outside every window, so
 that the patch is known to have been checked by the deck everywhere. A folder without window clips,
 an unreadable clip or DEF, or an empty patch is an error (exit 2).
+
+With --def alone it prints which folders drew each window, and exits with 1 while any window is drawn
+by none.
 
 Usage: $PYTHON_EXE scripts/drc_windows.py --cols 10 --rows 12 [--def DEF --changed-nets FILE
        --prefix eco_result_] OUT_DIR [OUT_DIR ...]
@@ -140,27 +143,40 @@ def main():
     args = parser.parse_args()
 
     die, cells, points = None, [], []
-    if args.def_file:
-        if not args.changed_nets:
-            fail("--def needs --changed-nets")
+    if not args.def_file:
+        fail("give --def, whose DIEAREA places the grid")
+    net_names = set()
+    if args.changed_nets:
         with open(args.changed_nets) as handle:
             net_names = {line.strip() for line in handle if line.strip()}
-        die, cells, points = read_def(args.def_file, args.prefix, net_names)
-        if not cells or not points:
-            fail(f"{args.def_file}: {len(cells)} patch cells and {len(points)} route points found")
-    else:
-        fail("give --def, whose DIEAREA places the grid")
+    die, cells, points = read_def(args.def_file, args.prefix, net_names)
+    if args.changed_nets and (not cells or not points):
+        fail(f"{args.def_file}: {len(cells)} patch cells and {len(points)} route points found")
 
     width = (die[2] - die[0]) / args.cols
     height = (die[3] - die[1]) / args.rows
     union = set()
+    drawn_by = {}
     for folder in args.folders:
         windows = drawn_windows(folder, die, args.cols, args.rows)
         union |= windows
+        for window in windows:
+            drawn_by.setdefault(window, []).append(os.path.basename(os.path.normpath(folder)))
         print(f"{folder}: {len(windows)} windows: {' '.join(f'c{c}r{r}' for c, r in sorted(windows))}")
     total = args.cols * args.rows
+    undrawn = sorted(set((c, r) for c in range(args.cols) for r in range(args.rows)) - union)
     print(f"all folders: {len(union)} of {total} windows")
-    print(f"not drawn: {' '.join(f'c{c}r{r}' for c, r in sorted(set((c, r) for c in range(args.cols) for r in range(args.rows)) - union))}")
+    print(f"not drawn: {' '.join(f'c{c}r{r}' for c, r in undrawn)}")
+    for column, row in sorted(drawn_by, key=lambda window: (window[1], window[0])):
+        print(f"window c{column}r{row}: drawn by {' '.join(drawn_by[(column, row)])}")
+
+    # Without a patch, every window must have been drawn
+    if not args.changed_nets:
+        if undrawn:
+            print(f"DRC WINDOWS OPEN: {len(undrawn)} of {total} windows drawn by no folder")
+            sys.exit(1)
+        print(f"DRC WINDOWS ALL DRAWN: {total} of {total}")
+        return
 
     def covered(x, y):
         column = min(int((x - die[0]) // width), args.cols - 1)
