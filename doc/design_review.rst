@@ -299,3 +299,72 @@ levels' and were found right.
        rebuild and checked from then on.
      - ``make <level>-start`` within ``make signoff`` (``eco/start.sha256``,
        run 040)
+
+Revision B (release 1.4)
+------------------------
+
+The plan's section on revision B (the ``RESULT`` register in the RTL, and
+spare cells in all three layouts) was read against the requirements, the
+kits' Liberty views and the flow's steps. The lock's RTL and testbench equal
+release 1.2.1's with the two patches applied, and the three base levels'
+limits are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Each group had one tie cell driving a spare inverter and buffer
+       among its loads. The tie check after global placement stops on a
+       tie net that drives a buffer or inverter, so the flow would stop on
+       all three levels. On IHP one group's tie net had 24 loads against
+       the Liberty's fanout limit of 8, and global placement's tie sharing
+       pools every tie load of a master and splits it again by place, so the
+       spare ties would be rewired and their cells removed.
+     - high
+     - No buffer or inverter in a group (a NAND2 with joined inputs serves
+       as the inverter). Each tie cell drives at most 8 loads. Spares are
+       made after global placement and its tie sharing, on tie nets of
+       their own.
+     - The flow through placement in CI on all three levels
+       (``ci-place``); the spare check on each routed layout (runs 047
+       and 049)
+   * - F2
+     - The spare flop was to be dont_touch. The clock trunk script and the
+       tree builder reconnect every sink of ``clk``, and scan stitching
+       reconnects the scan input and output, but the tree builder stops on
+       a dont_touch flop, so the flow would stop at stitching or the tree.
+     - high
+     - The spare flop is placed fixed but not dont_touch. The spare check
+       guards its master, place, tied data and reset, ungated clock leaf and
+       chain. Spare logic cells stay dont_touch.
+     - The clock tree and scan steps on all three levels; scan shift
+       through every chain (``make scan-shift-<level>``); the spare check
+       (runs 047 and 049)
+   * - F3
+     - Spares were to be fixed in the floorplan step at sites found from
+       the placed units, but before global placement only taps and pins
+       have places, so the query finds nothing. A spare flop made then also
+       meets the scan swap, which has no scan twin for a scan flop and makes
+       a new instance without place or fixed status for a plain one.
+     - medium
+     - Spares are made in the first step after global placement, from the
+       globally placed units, and the flop as the scan type. Since this
+       flow stitches the chains in that step, they are made ahead of the
+       stitching, and repair and detailed placement legalize around them.
+     - The spare check: every spare at its listed place on the routed
+       layout (runs 047 and 049)
+   * - F4
+     - The ``RESULT`` patch put 29 AND-OR cells beside their registers in
+       the north band. Eight north groups of three give 24, so five would
+       come from mid-height groups about 0.5 mm away on IHP and 40 um on
+       ASAP7.
+     - low
+     - Four AND-OR cells per group, so the north band holds 32.
+     - The plan's list of spares (Floorplan, Spare cells) and the spare
+       check

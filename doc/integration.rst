@@ -9,9 +9,9 @@ polarity and block strobe pass from each instance to the next through the
 abutted edge. Everything that you see at the ports is specified in the
 Interface specification. These notes cover what you need to place, power,
 clock, time, reset and test the block on a chip, and what it leaves to the
-chip. Release 1.3 adds the ``RESULT`` register by a functional ECO on
-those layouts (The RESULT register, with its figures from its release run
-042). Other figures are from the release run of
+chip. Release 1.4 adds the ``RESULT`` register and spare cells in a new
+layout of every level (The RESULT register and spare cells). Other
+figures are from the release run of
 release 1.2.1 (run 038: ``make signoff RELEASE=1``, ``make handoff``,
 ``make ir-row`` and ``make power-handset`` in a clean checkout), unless a
 row names another run. Every hand-off file of release 1.2.1 equals
@@ -98,52 +98,52 @@ Signals use M1 to M6 on ASAP7 and Metal1 to Metal4 on IHP. M7 and above
 layer that the block uses over its whole area, so you can route over the
 block only on the layers left to the chip.
 
-The RESULT register (release 1.3)
----------------------------------
+The RESULT register and spare cells (release 1.4)
+-------------------------------------------------
 
-Release 1.3 adds the read-only ``RESULT`` register at 0x14 (Interface
-specification, Registers). It is made as a functional ECO on the routed
-layouts of release 1.2.1, so each of its three levels
-(``sts_corr_asap7_eco``, ``sts_corr_ihp_eco`` and
-``sts_corr_asap7_1g5_eco``) keeps its base level's outline, pins, pin
-order, placement and clock tree, and every net but the 108 (ASAP7) or 107
-(IHP) whose pins the patch changes keeps its wiring. The patch adds 39
-cells on ASAP7 and 38 on IHP in the north band. Nothing else at the ports
-changes, so you place, power, clock, reset and test a release 1.3
-instance as a release 1.2.1 one, and everything in these notes holds for
-both unless a figure says otherwise.
+Release 1.4 is a new layout of every level, with the read-only ``RESULT``
+register at 0x14 in the RTL (Interface specification, Registers) and twelve
+groups of spare cells in each layout. Each level keeps the outline and the
+LEF pins (names, directions, layers, shapes and places) of release 1.3,
+which ``make pins-release`` compares with release 1.3's LEF, so you can
+exchange the views without moving a wire. The Liberty views, GDS, netlists
+and SPEF are rebuilt, so read them as new views. Release 1.4's own figures
+are given in the README and in the release notes for its release run
+(run 049). Figures in the other sections of these notes are from the runs
+that they name.
 
-.. list-table:: Views of the release 1.3 levels
+A later change that fits the spare cells can be made in metal and via
+layers alone, so that the base layers (wells, implants, diffusion, gate and
+the cells' local interconnect) stay. It may use only the block's own
+routing layers and their vias, and it must not change the power grid:
+
+.. list-table:: Layers of a metal-only change
    :header-rows: 1
-   :widths: 24 76
+   :widths: 24 38 38
 
-   * - View
-     - Against the base level
-   * - LEF
-     - Equal but for its marker line (``make eco-lef``), so a chip that
-       places release 1.2.1 takes release 1.3 without a floorplan change.
-   * - Liberty, every corner
-     - Rebuilt from the patched layout at every corner, under
-       ``views/<level>_eco/``, and named ``sts_corr_<level>_eco_<corner>``.
-       Their tables differ from the base level's, so read them as new
-       views. The two-instance check (Two instances) compares them with
-       flat timing on each release 1.3 level.
-   * - GDS, netlists, SPEF
-     - Rebuilt. The hand-off folders are ``build/handoff/<level>_eco/``.
-   * - Constraints
-     - The base level's, unchanged.
+   * - 
+     - ASAP7 (both grades)
+     - IHP SG13G2
+   * - Wiring
+     - M1 to M6, V1 to V5
+     - Metal1 to Metal4, Via1 to Via3
+   * - Left as they are
+     - The M5 and M6 straps, the M1 and M2 rails, every pin shape
+     - The Metal5 and TopMetal1 straps, the Metal1 rails, every pin shape
 
-Both ASAP7 release 1.3 levels are pin-compatible with each other as the
-two release 1.2.1 grades are (``make pin-compat``). In run 042 every
-release 1.3 level met its clock limits with the base level's figures
-(insertion 292 ps, 289 ps and 2.11 ns at the slow corner), the pair's
-Liberty views agreed with flat timing within 0.7 ps on ASAP7 and
-0.002 ns on IHP at the link, and each mode's constraints read from the
-hand-off folder alone. On the ASAP7 levels the worst instance of a row of
-four reads 1.21% and 0.87% of drop, and the handset's rate 7.61 mW and
-9.33 mW. A chip library holds
-one of the six levels of a kit at a time, since all name the macro
-``sts_corr``.
+Each group holds four AND-OR cells, a 4-input AND, a 3-input AND, a NOR2,
+two NAND2 (with joined inputs, an inverter), one scan flop of the design's
+type and its own tie cells. Eight groups stand in the north band under the
+register file, the bridge, the combiner and the result registers, and four
+over the lanes at mid-height, one in each quarter of the width. The plan
+(Floorplan, Spare cells) gives each group's place, and
+``doc/spares/sts_corr_<level>.txt`` lists every spare with its master, place
+and tie nets. A spare logic cell has every input on a tie-low net of its
+group and its output open. To use one, cut its inputs from the tie net and
+connect them and its output in metal. A spare flop is already on an
+ungated leaf of ``clk`` and on a scan chain, with its data input (and its
+reset on IHP) tied, so a change that uses it alters neither the clock tree
+nor the chains. Its scan input and output stay on the chain.
 
 Speed grades
 ------------

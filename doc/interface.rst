@@ -243,7 +243,7 @@ and ignore writes.
      - ``RESULT``
      - RO
      - 0
-     - Release 1.3 only. bits 7 to 0 ``peak``, bits 13 to 8 ``peak_tap``,
+     - bits 7 to 0 ``peak``, bits 13 to 8 ``peak_tap``,
        bit 15 ``full``, bits 21 to 16 ``first_tap``, bits 31 to 24
        ``first_code``: the latest result, as on the ``res_*`` ports.
    * - 0x20 + 4k
@@ -256,10 +256,8 @@ and ignore writes.
 An access to any other address, and a write to ``STATUS``, ``RESULT`` or
 ``MEDIANk``, ends with ``apb_slverr``, changes nothing, and reads 0.
 
-``RESULT`` exists on the levels of release 1.3 (``sts_corr_asap7_eco``,
-``sts_corr_ihp_eco`` and ``sts_corr_asap7_1g5_eco``). On the levels of
-release 1.2.1 (``sts_corr_asap7``, ``sts_corr_ihp`` and
-``sts_corr_asap7_1g5``) 0x14 is unmapped like 0x18 and 0x1C.
+``RESULT`` is in every level from release 1.4 on. In release 1.2.1 and
+earlier, 0x14 is unmapped like 0x18 and 0x1C.
 
 Result register
 ~~~~~~~~~~~~~~~

@@ -564,6 +564,162 @@ The floorplan script takes these figures as fixed settings and stops when
 they leave the grid. The floorplan check compares every placed design with
 them.
 
+Spare cells
+~~~~~~~~~~~
+
+Every level carries twelve groups of spare cells, so that a change of the
+size of the ``RESULT`` patch (39 cells on ASAP7, 38 on IHP, no flop) or a
+small control change of a few flops can be made in metal and via layers
+alone. Each group contains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - ASAP7 and grade
+     - IHP
+     - Count
+   * - AND-OR
+     - ``AO21x1_ASAP7_75t_R``
+     - ``sg13g2_a21o_1``
+     - 4
+   * - 4-input AND
+     - ``AND4x1_ASAP7_75t_R``
+     - ``sg13g2_and4_1``
+     - 1
+   * - 3-input AND
+     - ``AND3x1_ASAP7_75t_R``
+     - ``sg13g2_and3_1``
+     - 1
+   * - NOR2
+     - ``NOR2x1_ASAP7_75t_R``
+     - ``sg13g2_nor2_1``
+     - 1
+   * - NAND2 (inputs joined, it serves as the inverter)
+     - ``NAND2x1_ASAP7_75t_R``
+     - ``sg13g2_nand2_1``
+     - 2
+   * - Scan flop of the design's own type
+     - ``SDFHx1_ASAP7_75t_L``
+     - ``sg13g2_sdfrbpq_1``
+     - 1
+   * - Tie-low, at most 8 loads each
+     - ``TIELOx1_ASAP7_75t_L``
+     - ``sg13g2_tielo``
+     - 4
+   * - Tie-high for the flop's reset
+     -
+     - ``sg13g2_tiehi``
+     - IHP only, 1
+
+So a level holds 168 spare cells on ASAP7 and 180 on IHP, about 14 um2
+(0.14% of the core) and 2,000 um2 (0.13%). A group holds no buffer or
+inverter, because the flow's tie check refuses a tie net that drives one.
+The tie nets are the group's own and never shared with the design's ties.
+Eight groups stand in the north band, spread from west to east under the
+register file, the bridge, the combiner and the result registers, so the
+north band alone holds 32 AND-OR cells against the patch's 29. Four stand
+over the lanes at mid-height, one in each quarter of the width, clear of the
+south band and its sample registers.
+
+The groups are made in the scan stitch step, the first step after global
+placement and its sharing of tie cells, because their sites are found from
+the globally placed units and the spare flops must be stitched. For each
+place the step takes the placed cells of the units that the place names
+(``u_regs``, ``u_apb`` and ``u_combine`` for the north band, the lanes for
+mid-height), cuts the span from their 5th to their 95th percentile in x into
+equal slots, and aims each group at the middle of its slot and the median
+height of the units' cells in it. The group is packed into two rows at free
+sites about that aim and placed fixed. Repair and detailed placement then
+legalize the other cells around it. Every logic input is on a tie-low net
+of its group and every logic output is open, and the logic and tie cells are
+dont_touch. The flop is not dont_touch, because the tree builder and the
+stitching must connect it. Its data input (and its reset on IHP) is tied,
+its clock pin is on the clock port's net, so the tree puts it on an ungated
+leaf, and the stitching puts it on a chain like any other flop.
+
+The lower-left corners of the groups (um), from the layouts of this
+release:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Place
+     - ``sts_corr_asap7``
+     - ``sts_corr_asap7_1g5``
+     - ``sts_corr_ihp``
+   * - ``spare_g01``
+     - north
+     - 21.01, 105.84
+     - 21.71, 102.60
+     - 278.9, 1307.9
+   * - ``spare_g02``
+     - north
+     - 27.27, 104.49
+     - 27.65, 102.60
+     - 345.6, 1273.9
+   * - ``spare_g03``
+     - north
+     - 33.59, 98.82
+     - 33.59, 101.25
+     - 412.3, 1217.2
+   * - ``spare_g04``
+     - north
+     - 39.85, 102.33
+     - 39.53, 101.25
+     - 478.6, 1262.5
+   * - ``spare_g05``
+     - north
+     - 46.12, 99.09
+     - 45.41, 99.36
+     - 545.3, 1251.2
+   * - ``spare_g06``
+     - north
+     - 52.43, 104.76
+     - 51.35, 102.06
+     - 612.0, 1247.4
+   * - ``spare_g07``
+     - north
+     - 58.70, 103.95
+     - 57.29, 100.44
+     - 678.7, 1262.5
+   * - ``spare_g08``
+     - north
+     - 64.96, 98.28
+     - 63.23, 104.22
+     - 745.4, 1243.6
+   * - ``spare_g09``
+     - middle
+     - 15.39, 57.51
+     - 14.96, 58.05
+     - 182.9, 718.2
+   * - ``spare_g10``
+     - middle
+     - 35.80, 50.76
+     - 35.42, 52.38
+     - 437.8, 623.7
+   * - ``spare_g11``
+     - middle
+     - 56.27, 54.81
+     - 55.89, 52.65
+     - 693.1, 608.6
+   * - ``spare_g12``
+     - middle
+     - 76.73, 58.05
+     - 76.36, 61.29
+     - 948.5, 718.2
+
+Every spare's instance name, master, place and orientation, and the tie net
+of each tied input, are listed in ``doc/spares/sts_corr_<level>.txt``, a copy
+of the list that the scan stitch step writes. The floorplan check compares
+the routed layout with that list. It fails if a spare is missing, moved or of
+another master, if a spare logic cell's input is on anything but its
+group's tie net or its output drives anything, or if a spare flop's data or
+reset is not tied, its clock is not on an ungated leaf of ``clk``, or it is
+on no chain. ``make spare-faults`` shows it failing on a faulty copy of the
+DEF for each of those faults.
+
 Clocks and resets
 -----------------
 
@@ -909,6 +1065,9 @@ byte (runs 037 and 038).
 Release 1.3: the RESULT register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+The ECO files named in this section are in the tree of release 1.3.1
+(commit 43ca85b) and no longer in this one.
+
 Release 1.3 adds one read-only register, ``RESULT`` at 0x14, which gives
 the latest result (peak, peak tap, first tap, first code and ``full``) in
 one read. Without it a processor on the APB bus must read the twelve
@@ -998,6 +1157,24 @@ change:
      -
      - 39, 38
 
-The ASAP7 cells are RVT. A spare set of this kind, placed in the north
-band with its inputs tied, would let a later change of the same size be
-made in metal alone.
+The ASAP7 cells are RVT. The spare groups of release 1.4 (Floorplan,
+Spare cells) are sized from this table.
+
+Release 1.4: revision B
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 takes the ``RESULT`` register into the sources, as a revision
+of the base layers does after a functional ECO. ``rtl/`` is release 1.2.1's
+RTL with release 1.3's RTL patch applied, and the testbench and model are
+release 1.2.1's with release 1.3.1's test patch applied. The function is
+exactly release 1.3.1's: no port, register, latency or throughput changes.
+The reason is that the ECO levels carried the change only in cells and metal
+over frozen layouts, with no room for a further fix, while a new layout of
+the block lets the change be synthesized, timed and placed like the rest,
+and brings the spare cells that a later metal-only change needs.
+
+All three levels are rebuilt from synthesis with the full flow, and their
+names, limits, outline and pins stay. Each level's LEF pins and outline must
+equal its release 1.3 LEF (``make pins-release``). The three ECO levels
+retire with their configurations and scripts, and release 1.3.1 stays
+buildable from its own commit (43ca85b).

@@ -47,8 +47,8 @@ the kit's cell models, and CI runs it on both kits.
        call's arguments in different orders, and Verilator made a draw
        inside a replication on every cycle, even in a branch that was not
        taken. With that, Verilator and the four-state simulator drove the
-       same inputs in every cycle of all nine runs at ASAP7 periods
-       (compared once by a cycle trace, run 014).
+       same inputs in every cycle of the nine runs of that time at ASAP7
+       periods (compared once by a cycle trace, run 014).
    * - ``+period_ns=T``
      - ``clk`` period, 0.801 for ASAP7 and 5.341 for IHP. Sign-off appends it
        last.
@@ -224,7 +224,8 @@ and the grade's ``core_reset`` run ends with ``BENCH PASS``.
 Runs
 ----
 
-Cycles are those of the ASAP7 periods, about 86,500 for the nine runs.
+Cycles are those of the ASAP7 periods, about 97,300 for the ten runs
+(four-state runs of CI on commit f96eb96).
 Sign-off runs each once for each plusargs entry of the design description,
 in about 5 seconds of Verilator time together.
 
@@ -237,7 +238,7 @@ in about 5 seconds of Verilator time together.
      - What it does
      - Specification sections
    * - ``workload``
-     - 4,450
+     - 4,500
      - 24 back-to-back blocks of 48 pulses at three cycles a pulse, with a
        channel of two paths, noise and random polarity, and a strong
        reflection in one block of eight. Ends with a frozen readback and a
@@ -250,7 +251,7 @@ in about 5 seconds of Verilator time together.
        ``STATUS`` reads during traffic.
      - Samples, Blocks, Results, Readback copy
    * - ``random``
-     - 9,300
+     - 8,350
      - Ten segments of random block length (8 to 40), spacing (one cycle
        to seven), early and dropped strobes, extra pulses between blocks,
        polarity and data, with random writes of ``CLIP``, ``OFFSET`` and
@@ -258,7 +259,7 @@ in about 5 seconds of Verilator time together.
        and rejected ``BLOCK_LEN`` values during traffic.
      - all
    * - ``limits``
-     - 11,500
+     - 11,550
      - ``CLIP`` written as 0x1FF and 0x80 (127 and 0), ``OFFSET`` 255 and 0,
        ``BLOCK_LEN`` 8 with writes of 7, 0, 1,025 and 2,047 rejected and
        without effect, samples of -128 with both polarities, and three
@@ -266,7 +267,7 @@ in about 5 seconds of Verilator time together.
        back.
      - Samples, Blocks, Results, Registers
    * - ``sequencing``
-     - 4,400
+     - 4,750
      - Early pulses inside a block, with and without a strobe, a rejected
        last pulse one and two cycles early with pulses and a strobe in the
        zero pulse, two block ends six cycles apart, strobes before the count
@@ -281,7 +282,7 @@ in about 5 seconds of Verilator time together.
        next block: full-scale samples give every median 37 or 75.
      - Samples, Blocks, Results, Settings and their timing
    * - ``registers``
-     - 13,400
+     - 14,050
      - Reset values, unlisted bits, ignored address bits, unmapped
        addresses and writes to read-only registers, 44 changes of ``CLIP``
        and ``OFFSET`` in mid-traffic, ``BLOCK_LEN`` changed between blocks,
@@ -294,7 +295,7 @@ in about 5 seconds of Verilator time together.
        f - 1 or f taken from the wrong rows moves the first tap.
      - Registers, Settings and their timing, Results
    * - ``core_reset``
-     - 12,850
+     - 13,200
      - A core reset of 40 cycles in mid-block with the stream passing and a
        write and a read during it, registers, counts and copy read back at
        reset values, pulses in cycles 2, 3 and 4
@@ -305,14 +306,14 @@ in about 5 seconds of Verilator time together.
        transfers set up at the 7th and the 8th ``pclk`` edge after the rise.
      - Core reset, APB transfers, Scan
    * - ``apb_reset``
-     - 2,150
+     - 2,300
      - APB resets of 1, 3 and 6 ``pclk`` cycles during writes and reads
        while blocks of 8 run on, a transfer whose access phase is in
        ``pclk`` cycle 2 after the rise, a transfer set up while ``preset_n``
        is low, and an APB reset with ``scan_mode`` set.
      - APB reset, APB transfers, Scan
    * - ``readback``
-     - 23,550
+     - 23,950
      - All twelve ``MEDIAN`` words read with ``FREEZE`` set during
        back-to-back blocks of 8, checked against one block and against
        ``STATUS.sequence``, ``FREEZE`` released and set again in mid-update,
@@ -326,6 +327,12 @@ in about 5 seconds of Verilator time together.
        the next, so that some reads are served while the copy takes a
        block. Every byte read must be that code.
      - Readback copy, History clear, Registers
+   * - ``result``
+     - 9,650
+     - ``RESULT`` from its reset value through writes to 0x14 and 0x17,
+       ``FREEZE``, history clears, four core resets and four APB resets,
+       and 60 reads timed against the results (The RESULT register).
+     - Registers, Results, Core reset, APB reset
 
 Figures
 -------
@@ -366,18 +373,19 @@ seen to fail once on a bad input.
      - The RTL with the reset of ``apb_slverr`` removed
        (``tests/cases/reset_xcheck_slverr_no_reset.patch``).
    * - ``make bench-sim``
-     - Runs the testbench's nine runs on each kit's RTL in the four-state
+     - Runs the testbench's ten runs on each kit's RTL in the four-state
        simulator, which starts every register and the internal resets
        unknown, and fails on a simulator error line, a failed assertion, a
        non-zero exit or a missing ``BENCH PASS``.
      - The RTL of the freeze, whose assertions were disabled only by a low
        internal reset: every run of both kits failed on the assertion in
        ``corr_ctrl`` at 2 ns, before the reset synchronizer had clocked.
-       An assertion made false after reset also failed all nine runs.
+       An assertion made false after reset also failed all nine runs of
+       that time.
    * - ``make enable-faults``
      - Copies the RTL with one clock gate's enable tied to 0 at a time,
        for each of the 17 clock gates that it finds, and runs the
-       testbench's nine runs on each copy in the four-state simulator.
+       testbench's ten runs on each copy in the four-state simulator.
        Fails when a copy passes every run, or when the unchanged RTL
        fails a run. It prints the runs that catch each gate.
      - The same check with only the ``core_reset`` run, which passes with
@@ -388,42 +396,15 @@ seen to fail once on a bad input.
        missing, does not parse or belongs to a run that failed.
      - Copies of the logs with one use raised to 86.3%, one line removed
        and one misspelt: it failed on each of the three.
-   * - ``make <level>_eco-start``
-     - Compares the rebuilt base level's GDS, SPEF, physical netlist and
-       routed DEF with ``eco/start.sha256`` before the ECO patches it.
-     - IHP's GDS given as ASAP7's: ``DIFFERS from release 1.2.1``.
-   * - ``make <level>_eco-patch-equiv``
-     - Applies the netlist patch to the base level's stitched netlist and
-       proves it equal to the patched RTL (run in CI).
-     - The unpatched netlist against the patched RTL:
-       ``NOT-EQUIVALENT``.
-   * - ``eco/splice_def.py`` (in ``make <level>_eco-eco``)
-     - Takes only the changed nets from the scratch route, with the same
-       pins, and fails when the route changed any component.
-     - A changed net missing from the route, and a routed net with an
-       extra pin.
-   * - ``make eco-lef``
-     - Each ECO level's LEF against its base level's, but for the marker
-       line.
-     - A copy with one pin edge moved by 1 nm.
-   * - ``make <level>_eco-frozen-wires``
-     - Each ECO level's routed DEF against its base level's, statement by
-       statement: every section but components and nets equal; no base
-       component changed, and only fillers of the north band removed;
-       only patch cells and band fillers added; and exactly the changed
-       nets differing, so every other net's wires, the clock nets' too,
-       are as in the base. A step of ``make signoff``.
-     - ``make <level>_eco-frozen-wires-faults``: copies of each ECO DEF
-       with a clock wire moved by 36 nm, a filler south of the band
-       removed, a logic cell moved by a site and a special wire moved by
-       36 nm; each failed, naming that net, filler, cell or section, on
-       all three levels (run 045).
-   * - ``make <level>_eco-drc-windows`` (ASAP7)
-     - Which of the die's 120 windows sign-off's DRC drew over the given
-       folders (one for each seed), and whether they hold every patch
-       cell and every routed point of the changed nets.
-     - The default draw alone: "DRC WINDOWS OPEN" on both ASAP7 ECO
-       levels; a folder with no window clips (run 044).
+   * - ``make result-faults``
+     - Applies each planted ``RESULT`` fault of ``tests/faults`` to its own
+       copy of the sources and runs every testbench run of a level on it in
+       the four-state simulator. Fails when a fault passes every run, or is
+       caught only by runs that did not reach the testbench's own
+       ``BENCH FAIL`` line.
+     - ``make result-faults-bad``: an equivalent rewrite of the ``RESULT``
+       decode, and a fault that only breaks compilation. The check failed
+       on both.
    * - ``make bench-hang``
      - Hangs four runs at each level's periods (Testbench watchdogs) and
        fails unless each ends on the ``BENCH FAIL`` line of its own
@@ -432,11 +413,22 @@ seen to fail once on a bad input.
        three of the four cases failed on ASAP7 (the run went on to its
        12,000 core cycles, or stopped on the transfer's limit).
    * - Floorplan check
-     - Holds the placed design to the frozen outline, 58% utilization
-       before the tree, 1.2 tall to 1 wide, the SLVT share on ASAP7, the
-       keep-outs, pin sides and layers, the stream pins' offsets and the
-       scan chains.
+     - Holds the layout to the frozen outline, 58% utilization, 1.2 tall
+       to 1 wide, the SLVT share on ASAP7, the keep-outs, pin sides and
+       layers, the stream pins' offsets and the scan chains, and the spare
+       cells to their committed list (``doc/spares``). CI runs it on the
+       placed layout, and ``make signoff`` on the routed one.
      - A placed ASAP7 DEF with a taller die and LVT cells renamed to SLVT.
+       ``make spare-faults``: copies of the DEF with a spare missing,
+       moved by two sites and of another master, a logic input on another
+       group's tie net, a logic output on a design net, the spare flop's
+       data (and on IHP its reset) on a design net, its clock on a clock
+       gate's output, and its scan input cut. Each failed on its own item.
+   * - ``make pins-release``
+     - Each level's LEF (pins, directions, layers, shapes and places, and
+       the outline) against its release 1.3 LEF in ``tests/pins``.
+     - ``make pins-release-faults``: the ten faulty copies of the
+       ASAP7 reference that ``make pin-compat-faults`` makes.
    * - ``make clocks``
      - Insertion, skew and the west to east port register spread at every
        corner, after the tree and after routing.
@@ -574,13 +566,13 @@ check, ``make pin-compat-faults`` failed on the ``direction`` copy. The
 view of the 1.4976 GHz grade has not been compared, because it has not
 been built.
 
-The RESULT register (release 1.3)
----------------------------------
+The RESULT register
+-------------------
 
-The ECO levels of release 1.3 run the testbench and model as
-``eco/tb.patch`` changes them, on copies under ``build/eco_src`` that make
-writes. The locked testbench and model stay as they are for the base
-levels. The patch changes only what ``RESULT`` needs:
+Every level runs the same testbench and model, which check ``RESULT``. In
+releases 1.3 and 1.3.1 they were a patch applied for the ECO levels alone,
+and since release 1.4 they are the sources. Against release 1.2.1's
+testbench and model they change only what ``RESULT`` needs:
 
 - The model maps 0x14 as a read-only word, so a write to it must end with
   ``apb_slverr``, and leaves the data of a ``RESULT`` read to the bench.
@@ -618,53 +610,47 @@ levels. The patch changes only what ``RESULT`` needs:
   since the window would otherwise also take the result before it, from a
   cycle that can't serve the read. The run fails as a bench error when
   fewer than 3 of the 60 reads are first served so; 4 to 11 were, over
-  seeds 1 to 7 on the three ECO levels (four-state simulator, run by hand
-  on commit 43ca85b). A copy of the result fields one cycle late failed this
-  run on all three levels; before it, the bench caught that copy on
-  ``sts_corr_asap7_eco`` and ``sts_corr_ihp_eco`` only through the core
-  resets, and not at all at the grade's 667.7 ps.
+  seeds 1 to 7 on the three ECO levels of release 1.3.1 (four-state
+  simulator, run by hand on commit 43ca85b). A copy of the result fields one
+  cycle late failed this run on all three levels; before it, the bench
+  caught that copy at 1.248 GHz and on IHP only through the core resets, and
+  not at all at the grade's 667.7 ps.
 
 Each run's watchdog bounds were set again from its use at the three
-periods, in the same way as for the base levels. Five core bounds came out
-lower than before, since the reads now take time that was counted as
-traffic. The ``result`` run's bounds were set again for its timed reads in
-release 1.3.1 (6490 core and 1430 ``pclk`` cycles, from 2600 and 870). The
-highest use is 75.0% (``make bench-bounds``, on the four-state runs of
-run 046):
+periods when the reads were added. Five core bounds came out lower than
+before, since the reads take time that was counted as traffic. The
+``result`` run's bounds were set again for its timed reads in release
+1.3.1 (6490 core and 1430 ``pclk`` cycles, from 2600 and 870). The table of
+Testbench watchdogs gives each run's use on the three levels.
 
-.. include:: bench_bounds_eco.rst
-
-All ten runs pass on the three ECO levels in the four-state simulator and
-in Verilator, and the four hung runs of each level stop on their watchdogs
-(``make bench-hang``; the ``workload`` run's ``pclk`` bound is now 200).
-Sign-off's coverage reaches 99.8% of lines and 98.9% of branches on each
-ECO level, and its mutants 30 of 30 and 20 of 20.
+All ten runs pass on the three levels in the four-state simulator and in
+Verilator, and the four hung runs of each level stop on their watchdogs
+(``make bench-hang``; the ``workload`` run's ``pclk`` bound is 200).
+Sign-off's coverage and mutants on the merged sources are given in the
+README for the release run.
 
 A planted fault, ``tests/faults/result_shift.patch``, moves the ``RESULT``
-word one bit up in the patched copy. All ten runs fail on it at every
-level, the ``result`` run with::
+word one bit up. All ten runs fail on it at every level, the ``result`` run
+with::
 
   RESULT 0x86232286 read in cycles 432 to 434, while the result ports gave 0x43119143 to 0x43119143 (full=1 peak=67 peak_tap=17 ...)
 
-It stands as a ``[[fault]]`` of ``sts_corr_asap7_eco``, so sign-off
-plants it in a copy and needs the bench to fail. None of the mutants that
-sign-off drew landed on the new lines, so 73 mutants of them were made by
-hand once (every field bit held at 0 or 1, each one-bit change of the word
+None of the mutants that sign-off drew in release 1.3 landed on the new
+lines, so 73 mutants of them were made by hand once (every field bit held at 0 or 1, each one-bit change of the word
 5 decode, the known and read-only decodes, swapped fields, ``full``
 inverted), and the patched bench caught all 73. Ten of the bits held at
 0 are caught only outside the ``result`` run, whose reads never set them.
 
-One mutant of each of those kinds now stands beside ``result_shift`` as a
-``[[fault]]`` of ``sts_corr_asap7_eco``, so sign-off plants each in a copy
-of the patched RTL and needs the bench to fail on it. Its faults check
-caught all eight in run 043; the first failing item of each was:
+One mutant of each of those kinds stands beside ``result_shift`` in
+``tests/faults``. In run 043 sign-off's faults check caught all eight on
+``sts_corr_asap7_eco``, and the first failing item of each was:
 
 .. list-table:: Planted RESULT faults (``tests/faults/``, run 043)
    :header-rows: 1
    :widths: 30 36 34
 
    * - Fault
-     - Change in the patched ``corr_regs``
+     - Change in ``corr_regs``
      - First failure
    * - ``result_shift``
      - the word one bit up
@@ -698,25 +684,26 @@ Since release 1.3.1, ``tests/faults/`` holds 17 faults: the eight above,
 seven more (below: five field bits held at 0 and two reserved bits set),
 and a copy of the result fields one cycle late, through a register of its
 own, with and without the core reset (``result_late_cycle`` and
-``result_late_cycle_no_reset``). The first of
-the late copies is also a ``[[fault]]`` of ``sts_corr_asap7_eco`` and of
-``sts_corr_asap7_1g5_eco``. ``make result-faults-<level>``, a CI step on
-each ECO level, applies each of the 17 to its own copy of the patched
-sources and runs all ten runs in the four-state simulator; each fault must
-end at least one run on the testbench's own ``BENCH FAIL`` line, so a fault
-that only breaks compilation is not a catch. All 17 were caught on all
-three levels (run 046, on commit 43ca85b). ``make
+``result_late_cycle_no_reset``). Since release 1.4 all 17 are
+``[[fault]]`` entries of each of the three levels, so sign-off plants each
+in its own copy of the project and needs the bench to fail on it. ``make
+result-faults-<level>``, a CI step on each level, applies each of the 17
+to its own copy of the sources and runs all ten runs in the four-state
+simulator. Each fault must end at least one run on the testbench's own
+``BENCH FAIL`` line, so a fault that only breaks compilation is not a
+catch. All 17 were caught on the three ECO levels in run 046, and on the
+three levels of release 1.4 in run 047. ``make
 result-faults-bad`` gives the check two bad inputs, an equivalent rewrite
 of the word (``2'd0`` as ``2'b00``) and a dropped semicolon, and passes
 only when the check fails on both; it did. The first failing run of the
 new faults on ``sts_corr_asap7_eco``:
 
-.. list-table:: RESULT faults added in release 1.3.1 (``make result-faults-asap7_eco``)
+.. list-table:: RESULT faults added in release 1.3.1 (``make result-faults-asap7_eco``, run 046)
    :header-rows: 1
    :widths: 30 36 34
 
    * - Fault
-     - Change in the patched ``corr_regs``
+     - Change in ``corr_regs``
      - First failing run (runs failing of 10)
    * - ``result_reserved_bit14_high``
      - reserved bit 14 reads 1
@@ -749,8 +736,8 @@ new faults on ``sts_corr_asap7_eco``:
 
 The other hand mutants of release 1.3 (those of its 73 that are not in
 ``tests/faults/``) are not repeated by any check. Sign-off's faults check
-runs only in the whole sign-off of the two ASAP7 ECO levels (``make
-signoff``); CI runs the 17 faults in the four-state simulator alone.
+runs in the whole sign-off of each level (``make signoff``), and CI runs
+the 17 faults in the four-state simulator alone.
 
 Note that the window ends up to three cycles after the serve edge that a
 probe of the register file showed in all 436 reads (two on ASAP7, two or
