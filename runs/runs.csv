@@ -109,3 +109,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-24,asap7_eco,046_release,43ca85b,signoff,0.024624,0,0.005921,0,0,5667.2,34412,release 1.3.1 in a clean clone with make signoff RELEASE=1 (74 of 74 steps) on a replaced machine; SIGNOFF PASS; lock N/A (no lock beside the clone); faults 9 of 9; hand-off files equal run 042's; result faults 17 of 17
 2026-12-24,ihp_eco,046_release,43ca85b,signoff,0.378086,0,0.065547,0,0,858628.5,45758,release 1.3.1; SIGNOFF PASS; lock N/A; hand-off files equal run 042's; result faults 17 of 17
 2026-12-24,asap7_1g5_eco,046_release,43ca85b,signoff,0.00219,0,0.003332,0,0,5761.6,35257,release 1.3.1; SIGNOFF PASS; lock N/A; faults 1 of 1 (late copy); hand-off files equal run 042's; result faults 17 of 17
+2026-12-24,asap7,047_record,7012d23,signoff,0.021802,0,0.005645,0,0,5679.6,34981,revision B record (make signoff-run-asap7 RECORD=1); SIGNOFF PASS; lock pass; faults 17 of 17 (RESULT faults planted in copies); floorplan and spare check pass; spare faults 8 of 8
+2026-12-24,ihp,047_record,7012d23,signoff,0.510299,0,0.032661,0,0,873385.0,46911,revision B record; SIGNOFF PASS with the kit's extra DRC rules; lock pass; faults 17 of 17; floorplan and spare check pass; spare faults 9 of 9
+2026-12-24,asap7_1g5,047_record,7012d23,signoff,0.005447,0,0.001585,0,0,5776.8,35732,revision B record; SIGNOFF PASS; lock pass; faults 17 of 17; floorplan and spare check pass; spare faults 8 of 8
