@@ -132,6 +132,32 @@ def drawn_windows(folder, die, cols, rows):
     return windows
 
 
+def unit_of(name):
+    """Return the unit that a placed cell belongs to: its first hierarchy level, its spare group, or none (flat names)."""
+    name = name.replace("\\", "")
+    spare = re.match(r"(spare_g\d+)_", name)
+    if spare:
+        return spare.group(1)
+    if name.upper().startswith("TAP"):
+        return "taps"
+    if "." in name:
+        return re.sub(r"\[\d+\]", "[*]", name.split(".")[0])
+    return "cells with flat names"
+
+
+def holdings(cells, die, width, height, column, row):
+    """Say where a window lies and what its placed cells (fillers aside) belong to."""
+    x0, y0 = die[0] + column * width, die[1] + row * height
+    counts = {}
+    for name, x, y in cells:
+        if x0 <= x < x0 + width and y0 <= y < y0 + height:
+            unit = unit_of(name)
+            counts[unit] = counts.get(unit, 0) + 1
+    parts = ", ".join(f"{unit} {count}" for unit, count in sorted(counts.items(), key=lambda item: -item[1]))
+    return (f"x {x0:.2f} to {x0 + width:.2f} um, y {y0:.2f} to {y0 + height:.2f} um, "
+            f"{sum(counts.values())} cells by origin ({parts or 'none'})")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--cols", type=int, required=True)
@@ -149,7 +175,8 @@ def main():
     if args.changed_nets:
         with open(args.changed_nets) as handle:
             net_names = {line.strip() for line in handle if line.strip()}
-    die, cells, points = read_def(args.def_file, args.prefix, net_names)
+    # Without a patch, read every placed cell but fillers, to say what an undrawn window holds
+    die, cells, points = read_def(args.def_file, args.prefix if args.changed_nets else "", net_names)
     if args.changed_nets and (not cells or not points):
         fail(f"{args.def_file}: {len(cells)} patch cells and {len(points)} route points found")
 
@@ -172,6 +199,8 @@ def main():
 
     # Without a patch, every window must have been drawn
     if not args.changed_nets:
+        for column, row in undrawn:
+            print(f"window c{column}r{row} not drawn: {holdings(cells, die, width, height, column, row)}")
         if undrawn:
             print(f"DRC WINDOWS OPEN: {len(undrawn)} of {total} windows drawn by no folder")
             sys.exit(1)
