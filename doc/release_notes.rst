@@ -7,7 +7,54 @@ whose figures it gives. The record of every run is kept in ``runs/``.
 Release 1.4
 -----------
 
-Release 1.4 is revision B of the block: the RESULT register in the RTL of every level, and spare cells in all three layouts.
+Release 1.4 is commit cedb32e, revision B of the block, for three
+sign-off levels: ``sts_corr_asap7`` (ASAP7, 1.248 GHz), ``sts_corr_ihp``
+(IHP SG13G2, 187.2 MHz) and ``sts_corr_asap7_1g5`` (the 1.4976 GHz
+grade). It takes the read-only ``RESULT`` register at 0x14 into the RTL
+of every level, adds twelve groups of spare cells to every layout, and
+retires the three ECO levels of release 1.3 (plan, Release 1.4: revision
+B).
+
+The sources are release 1.2.1's RTL with release 1.3's RTL patch
+applied, and release 1.2.1's testbench and model with release 1.3.1's
+test patch applied. The function is release 1.3.1's: no port, register,
+latency or throughput changes. The 17 planted ``RESULT`` faults of
+``tests/faults/`` are now sign-off faults of all three levels, each
+planted in a copy of the sources, and all 17 fail the bench on each
+level. ``make result-faults`` runs them in CI in the four-state simulator.
+
+Each level was rebuilt from synthesis with the full flow. Each level has
+twelve spare groups: eight in the north band and four over the lanes at
+mid-height. Each group holds four AND-OR cells, a 4-input AND, a 3-input
+AND, a NOR2, two NAND2 and a scan flop, with tie-low cells of its own (and
+a tie-high on IHP). That is 168 spare cells on ASAP7 and 180 on IHP (plan,
+Floorplan, Spare cells). The floorplan check compares each routed layout
+with the list of spares in ``doc/spares/`` and caught each of 8 faults
+(ASAP7) and 9 faults (IHP) in faulty copies (``make spare-faults``). Each
+level's LEF pins and outline equal its release 1.3 LEF (``make
+pins-release``), and the check refused 10 faulty copies. The integration
+notes give the layers that a metal-only change may use.
+
+The release run is run 049 (``runs/049_release.rst``). It ran ``make
+signoff RELEASE=1`` in a clean clone of cedb32e, with the locked files
+copied in where sign-off's lock check finds them, and gave
+RESULT049. The lock check passed on every level. The layouts (GDS and
+routed DEF) equal those of the record run 047 byte for byte. The IHP
+sign-off ran the kit's extra DRC rules and passed them. ``make handoff``,
+``make handoff-faults``, ``make ir-row`` and ``make power-handset`` ran in
+the same clone beside the sign-off runs. Run 048 ran ASAP7's DRC with
+further seeds on the same layouts (see below). The commits after cedb32e
+change only documents, records and the window report of
+``scripts/drc_windows.py``.
+
+FIGURES049
+
+Release 1.3.1 stays buildable from its own commit, 43ca85b, together with
+its three ECO levels, and release 1.3 from 84e7586.
+
+These items were open or unchecked at release 1.4:
+
+OPEN049
 
 Release 1.3.1
 -------------

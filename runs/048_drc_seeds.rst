@@ -29,6 +29,25 @@ synthesis, repair and the tree builder named outside any unit)::
   sts_corr_asap7_1g5 not drawn: c9r7
   sts_corr_asap7_1g5 window c9r7 not drawn: x 84.56 to 93.96 um, y 65.52 to 74.88 um, 121 cells by origin (cells with flat names 93, g_lane[*] 28)
 
+Six more seeds, 22 to 27, ran on ``sts_corr_asap7`` afterwards, two at a
+time (``make drc-seeds-asap7 DRC_SEED_JOBS=2 DRC_SEEDS="22 23 24 25 26
+27"``), while the release run's last steps ran. All six passed (436 to
+521 s each), and with them 28 draws still left the same three windows
+undrawn (``make drc-windows-asap7`` with seeds 2 to 27)::
+
+  drc seeds: asap7 seed 22: PASS  drc          3 of 3 items passed, 436 s
+  drc seeds: asap7 seed 23: PASS  drc          3 of 3 items passed, 452 s
+  drc seeds: asap7 seed 24: PASS  drc          3 of 3 items passed, 507 s
+  drc seeds: asap7 seed 25: PASS  drc          3 of 3 items passed, 521 s
+  drc seeds: asap7 seed 26: PASS  drc          3 of 3 items passed, 508 s
+  drc seeds: asap7 seed 27: PASS  drc          3 of 3 items passed, 494 s
+  DRC SEEDS PASS: asap7, 6 seeds
+  all folders: 117 of 120 windows
+  not drawn: c0r7 c8r11 c9r7
+  window c0r7 not drawn: x 0.00 to 9.40 um, y 65.52 to 74.88 um, 113 cells by origin (cells with flat names 84, g_lane[*] 18, u_ctrl 11)
+  window c8r11 not drawn: x 75.17 to 84.56 um, y 102.96 to 112.32 um, 67 cells by origin (cells with flat names 37, taps 15, g_lane[*] 15)
+  window c9r7 not drawn: x 84.56 to 93.96 um, y 65.52 to 74.88 um, 109 cells by origin (cells with flat names 84, g_lane[*] 22, u_ctrl 3)
+
 None of them holds a spare cell. They lie at the west and east edges at
 the height of the control unit and in the north-east corner, and hold
 lane, control and flat-named cells of the kinds that the drawn windows
