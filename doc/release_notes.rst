@@ -38,7 +38,8 @@ notes give the layers that a metal-only change may use.
 The release run is run 049 (``runs/049_release.rst``). It ran ``make
 signoff RELEASE=1`` in a clean clone of cedb32e, with the locked files
 copied in where sign-off's lock check finds them, and gave
-RESULT049. The lock check passed on every level. The layouts (GDS and
+``SIGNOFF PASS`` on all three levels with 38 of 38 steps passing, in
+7,798 s. The lock check passed on every level. The layouts (GDS and
 routed DEF) equal those of the record run 047 byte for byte. The IHP
 sign-off ran the kit's extra DRC rules and passed them. ``make handoff``,
 ``make handoff-faults``, ``make ir-row`` and ``make power-handset`` ran in
@@ -47,14 +48,100 @@ further seeds on the same layouts (see below). The commits after cedb32e
 change only documents, records and the window report of
 ``scripts/drc_windows.py``.
 
-FIGURES049
+Figures of the release run (worst of every mode and corner; the clock
+figures are the project's clock report on the routed layout at the slow
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - Grade
+     - IHP
+   * - Setup and hold slack
+     - +21.8 ps, +5.6 ps
+     - +5.4 ps, +1.6 ps
+     - +0.510 ns, +0.033 ns
+   * - Clock insertion, skew, port register spread
+     - 290, 26, 4.6 ps
+     - 294, 36, 1.8 ps
+     - 2.21, 0.28, 0.011 ns
+   * - Static IR drop, alone and worst of a row of four
+     - 1.17%, 1.17%
+     - 0.91%, 0.96%
+     - 0.13%
+   * - Power, workload and handset rate
+     - 8.40 mW, 7.36 mW
+     - 10.39 mW, 9.30 mW
+     - 36.87 mW
+   * - Utilization, placed cells, SLVT share
+     - 56.5%, 34,981, 0%
+     - 57.5%, 35,732, 2.4%
+     - 56.6%, 46,911
+   * - Pair: port slack against the views, flat setup and hold
+     - 3.7 ps; +16.4 ps, +8.0 ps
+     - 4.5 ps; +21.3 ps, +7.7 ps
+     - 7 ps; +0.529 ns, +0.073 ns
+   * - Coverage (line, branch) and mutants (all, control)
+     - 99.8%, 98.9%; 100%, 100%
+     - the same
+     - the same
+
+Against release 1.3.1's layouts (run 046) ASAP7's setup slack fell from
++24.6 to +21.8 ps, the grade's rose from +2.2 to +5.4 ps and IHP's from
++0.378 to +0.510 ns, and hold stayed positive at every level (the
+grade's at +1.6 ps). The spares and the merged logic added 0.2% (ASAP7),
+0.3% (grade) and 1.7% (IHP) of cell area.
+
+Run 048 ran ASAP7's DRC on seeds 2 to 21 of both ASAP7 levels (and 22 to
+27 of ``sts_corr_asap7``), all passing. With the default draw they reached
+117 of 120 windows of ``sts_corr_asap7`` and 119 of the grade. The undrawn
+windows lie at the east and west edges and in the north-east corner, and
+hold no spare cell (runs/048_drc_seeds.rst).
 
 Release 1.3.1 stays buildable from its own commit, 43ca85b, together with
 its three ECO levels, and release 1.3 from 84e7586.
 
 These items were open or unchecked at release 1.4:
 
-OPEN049
+- ASAP7's DRC reads 36 of 120 windows in each run. The windows c0r7,
+  c9r7 and c8r11 of ``sts_corr_asap7`` and c9r7 of the grade were drawn
+  by no seed from 2 to 21 (run 048), so they have had no DRC.
+- Sign-off's DRC runs without the density rules, its default for a block.
+  The block holds filler cells but no metal fill and no decoupling cells,
+  so density and decoupling are left to the chip.
+- The testbench accepts a ``RESULT`` read over a window that ends up to
+  three cycles after the cycle that served it.
+- The grade's margins are small: +5.4 ps of setup and +1.6 ps of hold at
+  sign-off.
+- The spare groups are made in the scan stitch step, the first step after
+  global placement, and not at the start of detailed placement, since the
+  chains are stitched there (design review, F3). Each spare flop's scan
+  enable joins the nearest enable leaf net with room under the fanout
+  limit, not the port's net.
+- A metal-only change that uses the spares has not been tried on these
+  layouts.
+- The hand mutants of earlier releases were not run again on the merged
+  sources; sign-off's own mutants (100%, 100%) were.
+- The watchdog bounds fit the three levels' periods (75.0% at most), and
+  a faster ``pclk`` needs them checked again. ``make bench-hang`` runs in
+  the four-state simulator alone.
+- The ASAP7 timer term for gate inputs that switch together is still on
+  in the flow's own timing.
+- A two-state start with every register at 1 fires the assertion in
+  ``corr_combine`` at time 0.
+- The pair's port slack compares the views and does not judge the
+  budgets.
+- The hand-off constraints name one reference register for each clock,
+  while sign-off picks one for each corner.
+- The handset's power has no goal, and the south sample and clip
+  registers load on every cycle.
+- On release 1.0's layout, 83 unused full-adder carry outputs on ASAP7
+  had no parasitics in the hand-off SPEF. They were not counted again
+  since.
+- The integration notes give figures of older runs outside their
+  release 1.4 section.
 
 Release 1.3.1
 -------------

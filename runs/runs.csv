@@ -114,3 +114,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-24,asap7_1g5,047_record,7012d23,signoff,0.005447,0,0.001585,0,0,5776.8,35732,revision B record; SIGNOFF PASS; lock pass; faults 17 of 17; floorplan and spare check pass; spare faults 8 of 8
 2026-12-24,asap7,048_drc_seeds,7012d23,drc,-,-,-,-,0,-,-,signoff --only drc seeds 2 to 21 all pass on the release 1.4 layout; with the default draw 117 of 120 windows (c0r7 c8r11 c9r7 not drawn)
 2026-12-24,asap7_1g5,048_drc_seeds,7012d23,drc,-,-,-,-,0,-,-,signoff --only drc seeds 2 to 21 all pass on the release 1.4 layout; with the default draw 119 of 120 windows (c9r7 not drawn)
+2026-12-24,asap7,049_release,cedb32e,signoff,0.021802,0,0.005645,0,0,5679.6,34981,release 1.4 in a clean clone with the lock beside it: make signoff RELEASE=1 38 of 38 steps; SIGNOFF PASS; lock pass; faults 17 of 17; layouts equal run 047's; spare check pass; pins equal release 1.3; IR row worst 1.17%; handset 7.36 mW
+2026-12-24,ihp,049_release,cedb32e,signoff,0.510299,0,0.032661,0,0,873385.0,46911,release 1.4; SIGNOFF PASS with the kit's extra DRC rules; lock pass; faults 17 of 17; spare check pass; pins equal release 1.3
+2026-12-24,asap7_1g5,049_release,cedb32e,signoff,0.005447,0,0.001585,0,0,5776.8,35732,release 1.4; SIGNOFF PASS; lock pass; faults 17 of 17; spare check pass; pins equal release 1.3; IR row worst 0.96%; handset 9.30 mW
