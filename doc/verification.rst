@@ -692,7 +692,8 @@ to its own copy of the sources and runs all ten runs in the four-state
 simulator. Each fault must end at least one run on the testbench's own
 ``BENCH FAIL`` line, so a fault that only breaks compilation is not a
 catch. All 17 were caught on the three ECO levels in run 046, and on the
-three levels of release 1.4 in run 047. ``make
+three levels of release 1.4 both by sign-off's fault check (runs 047 and
+049) and by ``make result-faults`` (run 049). ``make
 result-faults-bad`` gives the check two bad inputs, an equivalent rewrite
 of the word (``2'd0`` as ``2'b00``) and a dropped semicolon, and passes
 only when the check fails on both; it did. The first failing run of the
