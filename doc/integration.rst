@@ -219,7 +219,9 @@ The ``clk`` pin is the westernmost pin of the south edge (1.116 um from the
 south-west corner on ASAP7, 10.08 um on IHP), because the chip's clock
 spine is expected to run under the row at the west end of each instance,
 and most flops lie east and north of the pin. ``pclk`` enters at the
-western end of the north edge and is asynchronous to ``clk``.
+western end of the north edge and is asynchronous to ``clk``. ``clk`` may
+stop between pulses. The cycles of the interface specification then count
+``clk`` edges, and a transfer waits until ``clk`` runs again.
 
 The insertion delay from each clock pin to the registers of the layout is
 given below, as late arrivals with the 5% derate, from ``make clocks``
@@ -782,7 +784,8 @@ Reset and APB sequencing
 ------------------------
 
 ``rst_n`` resets the core and ``preset_n`` the APB bridge. Both may fall
-at any time, with or without the clocks, and act at once. Each rises
+at any time, with or without the clocks, and act at once. Either reset may
+be shorter than a clock period. Each rises
 through a two-flop reset synchronizer on its own clock, so the clock must
 run for the release to take effect. The Interface specification's Resets
 section gives the behaviour cycle by cycle; for a chip it comes to this:
@@ -810,7 +813,8 @@ The bridge is an APB3 slave in the ``pclk`` domain and serves one transfer
 at a time. ``pclk`` is asynchronous to ``clk``, and each transfer crosses
 to the core by a four-phase handshake, so it has wait states: about 4 to
 6 ``pclk`` cycles with ``clk`` faster than ``pclk``, as the Interface
-specification's APB transfers section says. In the functional mode hold
+specification's APB transfers section says. The ``pclk`` period must be
+more than twice the ``clk`` period. In the functional mode hold
 ``scan_mode`` and ``scan_en`` at 0.
 
 Left to the chip

@@ -126,7 +126,8 @@ Ports
        layout. In the RTL ``scan_out`` is driven low.
 
 The result fields are registered and keep their value until the next
-``res_valid``. ``east_pol`` and ``east_blk`` have no reset, so the stream
+``res_valid``, and a core reset clears them from cycle f + 3.
+``east_pol`` and ``east_blk`` have no reset, so the stream
 passes through any reset of the instance.
 
 Pulses and blocks
@@ -223,8 +224,9 @@ and ignore writes.
      - ``BLOCK_LEN``
      - RW
      - 1024
-     - bits 10 to 0: pulses per block, 8 to 1,024. A write of any other
-       value ends with ``apb_slverr`` and changes nothing.
+     - bits 10 to 0: pulses per block, 8 to 1,024. A write whose bits 10
+       to 0 hold any other value ends with ``apb_slverr`` and changes
+       nothing.
    * - 0x0C
      - ``OFFSET``
      - RW
@@ -267,7 +269,7 @@ the ``res_*`` ports hold in the ``clk`` cycle in which the read is served.
 These are the fields of the latest result whose ``res_valid`` was high in
 that cycle or before it, so a read served in the cycle of ``res_valid``
 already returns the new result. After a core reset ``RESULT`` reads 0
-until the first result. ``FREEZE`` doesn't stop it, ``HIST_CLEAR`` doesn't
+until the first result of a new block. ``FREEZE`` doesn't stop it, ``HIST_CLEAR`` doesn't
 change it, and an APB reset only abandons a read in flight. Because you
 can't know the cycle in which a read is served, a read that meets a
 result returns either that result or the one before it.
@@ -278,7 +280,9 @@ Settings and their timing
 ``CLIP`` and ``BLOCK_LEN`` are taken at each block's first pulse, and
 ``OFFSET`` when each result is computed, so that one block never mixes two
 settings. A write whose ``apb_ready`` comes at least 16 ``clk`` cycles
-before a block's first beat 0 applies to that block. A write that comes
+before a block's first beat 0 (counted from the ``pclk`` edge that samples
+``apb_ready`` high to the ``clk`` edge that samples beat 0) applies to that
+block. A write that comes
 closer to a block start applies either to that block or to the next one,
 and the order is free. The same holds for ``OFFSET`` against the cycle of
 the result.
@@ -322,8 +326,13 @@ meet as described under settings.
 Each transfer either takes full effect and ends without ``apb_slverr``, or
 takes no effect and ends with ``apb_slverr``.
 
+The ``pclk`` period must be more than twice the ``clk`` period. ``pclk``
+may stop while no transfer is open.
+
 Resets
 ------
+
+Either reset may be shorter than a clock period.
 
 Core reset
 ~~~~~~~~~~
@@ -336,7 +345,7 @@ is in cycle 3 or later is treated normally, and earlier ones are ignored
 (not counted, not rejected). A core reset sets every register to its reset
 value, clears the history, the readback copy and the counts, and closes
 any open block, so accumulation starts at the next strobe. Take cycle f as
-the cycle in which ``rst_n`` falls: a result that is due in cycle f + 1 or
+the cycle in which ``rst_n`` falls: a result that is due in cycle f, f + 1 or
 f + 2 is still given, and from cycle f + 3 ``res_valid`` stays low until a
 result of a new block. A block cut by the reset gives no result.
 
@@ -361,7 +370,7 @@ falls and while ``preset_n`` is low, and the core keeps running with its
 registers unchanged. A transfer that is open when ``preset_n``
 falls is abandoned, and a write among them may or may not take effect. Take ``pclk``
 cycle 0 as the cycle in which ``preset_n`` rises: a transfer whose access
-phase is in cycle 2 or later is served, and one that was already waiting is
+phase is in cycle 2 or later, or began in cycle 0 or 1, is served, and one that was already waiting is
 served from then on.
 
 Scan
