@@ -1038,7 +1038,8 @@ against release 1.1, on the workload at the typical corner, ASAP7 first.
    * - ``corr_clip`` and ``corr_ctrl``: ``level_next`` and ``level_block``
        load under a gate enabled when the level source differs from its
        value of the cycle before (``level_change``, from a copy in
-       ``corr_ctrl``), while in reset, or when a block takes its level.
+       ``corr_ctrl``), while in reset, or when a block takes or stores its
+       level.
      - ``level_next`` and ``level_block``: 224 flops, 0.35 mW, which
        change only on a write of CLIP or a block's first pulse.
      - 16 clock gates, 7 flops and a 7-bit compare. Saved 0.33 mW and
