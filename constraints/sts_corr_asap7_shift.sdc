@@ -65,7 +65,7 @@ set_max_delay -ignore_clock_latency 801 -from $apb_crossing -to [get_clocks clk]
 set_false_path -hold -from $apb_crossing -to [get_clocks clk]
 
 # Bound the crossings from clk to pclk
-set core_crossing [get_cells {u_regs.bus_answer* u_regs.core_up* u_regs.bus_rdata* u_regs.bus_error*}]
+set core_crossing [get_cells {u_regs.bus_answer* u_regs.u_core_up_sync.* u_regs.bus_rdata* u_regs.bus_error*}]
 # The synchronizers are no scan flops, so answer and core-up still cross in shift mode. Bound these paths by one core
 # period as in functional mode, in place of a setup check between unrelated clocks.
 set_max_delay -ignore_clock_latency 801 -from $core_crossing -to [get_clocks pclk]

@@ -84,7 +84,7 @@ set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[8]}]
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock pclk 0 [get_ports preset_n]
 # rst_n and preset_n reach only the clear pins of their two-flop reset synchronizers, and rst_n also clears the
-# core-up synchronizer of the APB side. Bound them by one core period, the specification's limit for asynchronous
+# two-flop chains of the core-up flag, one in each domain. Bound them by one core period, the specification's limit for asynchronous
 # inputs, in place of a recovery check against a clock that they do not follow.
 set_max_delay -ignore_clock_latency 5.341 -from [get_ports {rst_n preset_n}]
 # Removal is left to the synchronizers, because the second stage still holds the asserted value when the first one
@@ -101,7 +101,7 @@ set_max_delay -ignore_clock_latency 5.341 -from $apb_crossing -to [get_clocks cl
 set_false_path -hold -from $apb_crossing -to [get_clocks clk]
 
 # Bound the crossings from clk to pclk
-set core_crossing [get_cells {u_regs.bus_answer* u_regs.core_up* u_regs.bus_rdata* u_regs.bus_error*}]
+set core_crossing [get_cells {u_regs.bus_answer* u_regs.u_core_up_sync.* u_regs.bus_rdata* u_regs.bus_error*}]
 # Answer and core-up enter two-flop synchronizers, and read data and error stay unchanged until the synchronized
 # answer has been taken. Bound these paths by one core period, less than the answer spends in its synchronizer, in
 # place of a setup check between unrelated clocks.

@@ -740,7 +740,7 @@ grade, and +0.494 ns and +0.170 ns on IHP. The chains are stitched
 by location after the first global placement. On ASAP7, once a chain
 reaches a flop behind a clock gate it takes every flop of that gate in
 turn. Chains
-0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops. The twelve
+0 to 7 hold the ``clk`` flops and chain 8 the ``pclk`` flops. The fourteen
 flops of the synchronizers are on no chain.
 
 .. list-table::
@@ -804,7 +804,7 @@ section gives the behaviour cycle by cycle; for a chip it comes to this:
 - A core reset does not cut the stream: ``east_pol`` and ``east_blk`` have
   no reset, so the instances east of a reset one keep their stream.
 - Each reset reaches only its synchronizers (``rst_n`` also clears the
-  core-up flag's synchronizer on the APB side), and the block bounds that
+  core-up flag's two-flop chains, one in each domain), and the block bounds that
   path to one core period (801 ps, 5.341 ns). Route both resets from your
   reset controller as asynchronous signals; they need no clock relation
   at the block's pins.

@@ -353,8 +353,8 @@ A transfer whose access phase begins while ``rst_n`` is low ends with
 ``apb_slverr`` and has no effect. A transfer that is waiting for its
 answer when ``rst_n`` falls either was served in the ``clk`` domain before
 the reset and ends without ``apb_slverr``, or ends with ``apb_slverr`` and
-has no effect. The bridge sees the reset through two ``pclk`` flops, so
-the first outcome is possible only for a transfer that ends within three
+has no effect. The bridge sees the reset through three ``pclk`` flops, so
+the first outcome is possible only for a transfer that ends within four
 ``pclk`` cycles of the falling edge. Either way a write never takes effect
 after the reset: every register reads its reset value once the reset has
 ended, until it is written again. A transfer whose setup phase begins at

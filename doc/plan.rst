@@ -730,8 +730,9 @@ through two-flop synchronizers. Address, write data and read data are held
 stable while the request or the acknowledge crosses, which makes them
 qualified crossings.
 
-Each reset is asserted asynchronously only in its two-flop synchronizer.
-Every other flop has a synchronous reset or none, because ASAP7's scan
+Each reset is asserted asynchronously only in its two-flop synchronizer,
+and ``rst_n`` also clears the core-up flag's two-flop chains, one in each
+domain. Every other flop has a synchronous reset or none, because ASAP7's scan
 flops have no reset pin. The synchronized core reset is spread by a
 registered tree with per-lane copies. In shift mode ``scan_mode`` bypasses
 the synchronizers.

@@ -7,7 +7,7 @@
 # paths, so only flat timing reads this file.
 foreach instance {u_0 u_1} {
     set apb_crossing [get_cells "$instance/u_apb.bus_request* $instance/u_apb.bus_core_ready* $instance/u_apb.bus_word* $instance/u_apb.bus_write* $instance/u_apb.bus_wdata*"]
-    set core_crossing [get_cells "$instance/u_regs.bus_answer* $instance/u_regs.core_up* $instance/u_regs.bus_rdata* $instance/u_regs.bus_error*"]
+    set core_crossing [get_cells "$instance/u_regs.bus_answer* $instance/u_regs.u_core_up_sync.* $instance/u_regs.bus_rdata* $instance/u_regs.bus_error*"]
     if {[llength $apb_crossing] == 0 || [llength $core_crossing] == 0} {
         error "no crossing registers found in $instance"
     }
