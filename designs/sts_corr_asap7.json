@@ -61,7 +61,9 @@
       "+test=core_reset +pclk_ns=4.0",
       "+test=apb_reset +pclk_ns=4.0",
       "+test=readback +pclk_ns=4.0",
-      "+test=result +pclk_ns=4.0"
+      "+test=result +pclk_ns=4.0",
+      "+test=reset_fall +pclk_ns=4.0",
+      "+test=reset_short +pclk_ns=2.5"
     ]
   },
   "spec": "doc/plan.rst",
