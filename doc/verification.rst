@@ -54,6 +54,8 @@ the kit's cell models, and CI runs it on both kits.
        last.
    * - ``+pclk_ns=T``
      - ``pclk`` period, 4.0 for ASAP7 (the default) and 20.0 for IHP.
+       The runs ``reset_fall`` and ``reset_short`` take the periods that
+       their cases need (table of runs).
 
 Both resets are low from time zero, so no output is judged before reset
 has acted. ``pclk`` starts 0.382 of its period plus 13.7 ps after ``clk``,
@@ -163,7 +165,8 @@ Every run prints its use of the three bounds before ``BENCH PASS``::
   WATCHDOG test core_reset: core cycles 4412 of 6000 (73.5%), pclk cycles 1698 of 2270 (74.8%), time 9715.7 of 13086.2 ns (74.2%)
 
 The bounds are each run's largest use at the three levels' periods
-(``clk`` 0.801, 0.6677 and 5.341 ns against ``pclk`` 4, 4 and 20 ns),
+(``clk`` 0.801, 0.6677 and 5.341 ns against ``pclk`` 4, 4 and 20 ns, or
+the run's own ``pclk`` period where the design description gives one),
 divided by 0.75 and rounded up to 100 core or 10 ``pclk`` cycles. ``make
 bench-bounds`` reads the line of every run of ``make bench-sim`` on all
 three levels and fails when a use passes 80% of its bound, or a line is
@@ -173,6 +176,44 @@ but for the ``apb_reset`` run, which counted 7 fewer core cycles).
 The highest use is 75.0%.
 
 .. include:: bench_bounds.rst
+
+The table predates the checks of the port faults of release 1.4 (Port
+faults of release 1.4). The release 1.4 RTL fails the ``sequencing``,
+``reset_fall`` and ``reset_short`` runs, so they print no ``WATCHDOG``
+line on it, and ``make bench-bounds`` fails until the RTL is mended. Their
+bounds come from runs on that RTL of a working copy of the bench in which
+a failed check did not end the run. Each point of ``reset_fall`` and
+``reset_short`` waits for a fixed ``pclk`` edge after the reset, so their
+counts do not depend on whether the design serves a write or ends it early
+with ``apb_slverr``, and ``sequencing`` makes no transfer that a reset
+meets. The uses were:
+
+.. list-table:: Use of the new bounds on the release 1.4 RTL (core, ``pclk``)
+   :header-rows: 1
+
+   * - Run
+     - Bounds (core, pclk)
+     - asap7
+     - ihp
+     - asap7_1g5
+   * - sequencing
+     - 5400, 650
+     - 3987 (73.8%), 487 (74.9%)
+     - 3985 (73.8%), 487 (74.9%)
+     - 3991 (73.9%), 487 (74.9%)
+   * - reset_fall
+     - 2200, 4070
+     - 1411 (64.1%), 2785 (68.4%)
+     - 1595 (72.5%), 3048 (74.9%)
+     - 1595 (72.5%), 3050 (74.9%)
+   * - reset_short
+     - 800, 4440
+     - 573 (71.6%), 3323 (74.8%)
+     - 573 (71.6%), 3323 (74.8%)
+     - 573 (71.6%), 3323 (74.8%)
+
+Once the RTL passes these runs, regenerate the table above with ``make
+bench-bounds BENCH_BOUNDS_RST=doc/bench_bounds.rst``.
 
 The counts do not all stay fixed across the periods. A ``random`` segment
 ends after a number of core cycles, so the share of it that transfers
@@ -224,10 +265,12 @@ and the grade's ``core_reset`` run ends with ``BENCH PASS``.
 Runs
 ----
 
-Cycles are those of the ASAP7 periods, about 97,300 for the ten runs
-(four-state runs of CI on commit f96eb96).
-Sign-off runs each once for each plusargs entry of the design description,
-in about 5 seconds of Verilator time together.
+Cycles are those of the ASAP7 periods, about 125,200 for the twelve runs
+(four-state runs of CI on commit f96eb96 for nine of them, and of the
+working copy above for ``sequencing``, ``reset_fall`` and
+``reset_short``). Sign-off runs each once for each plusargs entry of the
+design description. The ten runs of release 1.4 took about 5 seconds of
+Verilator time together, and the twelve have not been run in Verilator.
 
 .. list-table::
    :header-rows: 1
@@ -267,7 +310,7 @@ in about 5 seconds of Verilator time together.
        back.
      - Samples, Blocks, Results, Registers
    * - ``sequencing``
-     - 4,750
+     - 6,400
      - Early pulses inside a block, with and without a strobe, a rejected
        last pulse one and two cycles early with pulses and a strobe in the
        zero pulse, two block ends six cycles apart, strobes before the count
@@ -279,7 +322,11 @@ in about 5 seconds of Verilator time together.
        after a pulse outside any block takes ``CLIP`` (20, then 100) for its
        block, and a ``CLIP`` write (100, then 20) set up after the strobe and
        ended some 28 cycles before the block's first accepted pulse waits for the
-       next block: full-scale samples give every median 37 or 75.
+       next block: full-scale samples give every median 37 or 75. Last, a
+       strobe rejected one or two cycles after a pulse outside any block,
+       or after the last pulse of a block, opens a block at ``CLIP`` 100,
+       and an accepted strobe drops it 20 cycles after a write of ``CLIP``
+       30 ends: the new block must give tap 0 code 46, not 73.
      - Samples, Blocks, Results, Settings and their timing
    * - ``registers``
      - 14,050
@@ -333,6 +380,28 @@ in about 5 seconds of Verilator time together.
        ``FREEZE``, history clears, four core resets and four APB resets,
        and 60 reads timed against the results (The RESULT register).
      - Registers, Results, Core reset, APB reset
+   * - ``reset_fall``
+     - 15,400
+     - At ``pclk`` 4 ns on both ASAP7 levels and 32 ns on IHP. After each
+       core reset, ``BLOCK_LEN`` 8 and four blocks that give tap 40 code
+       82 and tap 0 code 2. A write of ``OFFSET`` 255 and a fall of
+       ``rst_n`` for six cycles, two or one cycles before the fourth
+       block's result is due, with the fall swept from 4 cycles before
+       the access phase to 4 ``pclk`` periods after it. A write that ends
+       with ``apb_slverr`` must leave the result at first tap 40 with code
+       82, one that ends without it must end within three ``pclk`` edges
+       of the fall, and ``OFFSET`` must read 0 after the reset.
+     - Core reset, APB transfers, Settings and their timing
+   * - ``reset_short``
+     - 10,850
+     - At ``pclk`` 2.5 ns on both ASAP7 levels and 20 ns on IHP. Core
+       resets of 0.3 to 3.5 cycles, each followed by a write of
+       ``OFFSET``, ``CLIP`` or ``CTRL.COUNT_CLEAR`` whose setup phase
+       begins at the 1st to the 8th ``pclk`` edge after the rise, all 144
+       combinations. A write that ends with ``apb_slverr`` must leave its
+       register at the reset value, or ``STATUS.rejected`` at the one
+       pulse rejected after the reset.
+     - Core reset, APB transfers
 
 Figures
 -------
@@ -373,7 +442,7 @@ seen to fail once on a bad input.
      - The RTL with the reset of ``apb_slverr`` removed
        (``tests/cases/reset_xcheck_slverr_no_reset.patch``).
    * - ``make bench-sim``
-     - Runs the testbench's ten runs on each kit's RTL in the four-state
+     - Runs the testbench's twelve runs on each kit's RTL in the four-state
        simulator, which starts every register and the internal resets
        unknown, and fails on a simulator error line, a failed assertion, a
        non-zero exit or a missing ``BENCH PASS``.
@@ -385,7 +454,7 @@ seen to fail once on a bad input.
    * - ``make enable-faults``
      - Copies the RTL with one clock gate's enable tied to 0 at a time,
        for each of the 17 clock gates that it finds, and runs the
-       testbench's ten runs on each copy in the four-state simulator.
+       testbench's runs on each copy in the four-state simulator.
        Fails when a copy passes every run, or when the unchanged RTL
        fails a run. It prints the runs that catch each gate.
      - The same check with only the ``core_reset`` run, which passes with
@@ -748,6 +817,85 @@ fields that lags the result registers, but not for a design that serves
 the read itself later. The window also takes both synchronizers as exactly
 two cycles, and the simulation has no metastability.
 
+Port faults of release 1.4
+--------------------------
+
+The RTL of release 1.4 breaks the Interface specification in three cases,
+and the bench has checked each of them since. Each check was written from the
+specification and fails on that RTL, so the bench passes again only on a
+mended RTL. Until then ``make bench-sim`` fails on these runs at every
+level, and so do ``make bench-bounds``, ``make enable-faults`` (the
+unchanged RTL fails a run) and CI. ``make result-faults`` still passes,
+but every planted fault is then also caught by these runs, so it proves
+less than it does on a passing RTL.
+
+.. list-table:: Checks of the faults of release 1.4
+   :header-rows: 1
+   :widths: 25 17 58
+
+   * - Case
+     - Run
+     - Line on the release 1.4 RTL (``sts_corr_asap7``)
+   * - An accepted strobe after a block opened by a rejected strobe
+       takes ``CLIP`` at its own pulse (Settings and their timing)
+     - ``sequencing``
+     - ``BENCH FAIL: cycle 4810: sequencing: a block started by an
+       accepted strobe after a rejected strobe 1 cycles after a pulse
+       outside any block gave res_peak 73 at tap 0, expected 46 at tap 0
+       from CLIP 30``
+   * - A write that ends with ``apb_slverr`` when ``rst_n`` falls has no
+       effect (Core reset)
+     - ``reset_fall``
+     - ``BENCH FAIL: cycle 7721: reset_fall: the OFFSET write ended with
+       apb_slverr, yet the result in cycle 7662 has first tap 0 with code
+       2, expected tap 40 with code 82 from OFFSET 0``
+   * - An early write after a short core reset that ends with
+       ``apb_slverr`` has no effect (Core reset)
+     - ``reset_short``
+     - ``BENCH FAIL: cycle 551: reset_short: a write of OFFSET set up at
+       pclk edge 3 after a core reset of 0.3 cycles ended with apb_slverr,
+       yet OFFSET reads 200``
+
+With the bench's working copy whose failed checks do not end the run, the
+release 1.4 RTL failed these points at all three levels:
+
+- ``sequencing``: all four cases, the rejected strobe one and two cycles
+  after a pulse outside any block and after the last pulse of a block,
+  each with code 73 in place of 46.
+- ``reset_fall``: the write ended with ``apb_slverr`` at the fourth
+  ``pclk`` edge after the fall, and the result took ``OFFSET`` 255, when
+  ``rst_n`` fell 8 to 10 cycles after the cycle in which the access phase
+  began (ASAP7: 8 and 9 with the result due two cycles after the fall; the
+  grade and IHP: 8 to 10, due one or two cycles after). Earlier falls gave
+  ``apb_slverr`` without effect, and later ones ended without
+  ``apb_slverr``, at the second or third edge after the fall or before it.
+- ``reset_short``: only writes set up at the 3rd ``pclk`` edge after the
+  rise (ASAP7 at ``pclk`` 2.5 ns: 9 of the 18 such writes, after resets of
+  0.3 to 1.5 cycles; the grade and IHP: 5 each, after resets of 1.0 and
+  1.5 cycles). Every other write either ended with ``apb_slverr`` and had
+  no effect or was served.
+
+The two reset cases depend on the phase of ``pclk`` against ``clk``,
+which the bench sets by its start offset and which moves only as the two
+periods drift. In the
+simulation every synchronizer takes its input at the first edge that sees
+it. A synchronizer that resolves one edge late moves these windows by one
+``clk`` or ``pclk`` cycle, which the sweeps of ``reset_fall`` (every
+``clk`` cycle of the window) and ``reset_short`` (every ``pclk`` edge from
+the 1st to the 8th) take in, but the bench cannot show such a case
+itself. The checks of ``reset_short`` hold only while the ``pclk`` period
+is more than twice the ``clk`` period, and ``reset_fall`` at IHP runs at
+``pclk`` 32 ns, because the fault shows at 5 to 8 ``clk`` periods of
+``pclk``.
+
+A write that ends without ``apb_slverr`` while waiting at the fall may or
+may not show in the result due one or two cycles later (the reading
+below), and every register is reset after it, so ``reset_fall`` checks
+only that it ends within ``RESET_ANSWER_PCLK`` (3) ``pclk`` edges of the
+fall. The bridge may later see the reset through three ``pclk`` flops in
+place of two. The specification will then allow four edges, and only that
+constant changes.
+
 Readings of the specification
 -----------------------------
 
@@ -764,8 +912,9 @@ below.
   or 0.
 - A transfer is waiting for its answer when ``rst_n`` falls before the
   ``pclk`` edge that raises ``apb_ready``. It may then end without
-  ``apb_slverr`` at the first, second or third ``pclk`` edge after the fall,
-  and a write that does so has no effect after the reset.
+  ``apb_slverr`` at the first, second or third ``pclk`` edge after the fall
+  (``RESET_ANSWER_PCLK`` in the bench), and a write that does so has no
+  effect after the reset.
 - A transfer that is waiting when the APB reset falls is abandoned by the
   master, which drops ``apb_sel``. A transfer that is "already waiting"
   when ``preset_n`` rises is one set up while ``preset_n`` is low.
