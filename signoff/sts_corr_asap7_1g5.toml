@@ -146,13 +146,13 @@ reason = "read data and error are held from before the answer rises until the ne
 # Core-in-reset flag of the APB side
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.u_core_up_sync"]
+from = ["u_regs.u_core_up_sync.stages[1]"]
 modes = ["func"]
 reason = "core-up level from the last flop of a two-flop chain in the clk domain that rst_n clears at once and that follows the synchronized core reset by two edges, so it stays low from the fall of rst_n until the reset tree has released, however short the reset. It enters a two-flop synchronizer that rst_n clears at once, followed by three more pclk flops"
 
 [[crossing]]
 scheme = "other"
-from = ["u_regs.u_core_up_sync"]
+from = ["u_regs.u_core_up_sync.stages[1]"]
 modes = ["shift"]
 reason = "scan_mode bypasses the synchronizer with rst_n in shift, and the flag does not change while the chains shift"
 
