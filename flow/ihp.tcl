@@ -125,8 +125,9 @@ set eco_setup_aim 0
 
 # routing
 # Metal2 carries most pin access, so the global router leaves half of it free. At two thirds the vertical
-# layers overflowed over the combiner.
-set route_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.15}
+# layers overflowed over the combiner. Metal4 keeps only a tenth free, because the median buses of the lanes
+# rise on it into the combiner, where a reserve of 15% left single tracks of vertical overflow.
+set route_adjustments {Metal2 0.5 Metal3 0.15 Metal4 0.1}
 # Detailed routing starts only when no slack on global routes lies below -2% of the period.
 set route_slack_floor -0.1
 set antenna_diode sg13g2_antennanp
