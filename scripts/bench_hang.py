@@ -29,16 +29,17 @@ CASES = [
 ]
 
 
-def pclk_of(design):
-    """The pclk period that the design's bench runs give."""
-    periods = set()
+def pclk_of(design, test):
+    """The pclk period of the design's bench run of one test."""
+    periods = []
     for run in design["bench"]["plusargs"]:
-        for word in run.split():
-            if word.startswith("+pclk_ns="):
-                periods.add(word.split("=", 1)[1])
+        words = run.split()
+        if f"+test={test}" not in words:
+            continue
+        periods += [word.split("=", 1)[1] for word in words if word.startswith("+pclk_ns=")]
     if len(periods) != 1:
-        raise SystemExit(f"bench hang: expected one pclk_ns among the bench runs, found {sorted(periods)}")
-    return periods.pop()
+        raise SystemExit(f"bench hang: expected one pclk_ns for the run of {test}, found {periods}")
+    return periods[0]
 
 
 def main():
@@ -51,12 +52,12 @@ def main():
     args = parser.parse_args()
 
     design = json.loads(pathlib.Path(args.design).read_text())
-    pclk_ns = pclk_of(design)
     period_ns = design["clocks"][0]["period_ns"]
     work = pathlib.Path(args.work_dir)
     failures = []
     for mode, test, expected in CASES:
         case = f"{test}_{mode}"
+        pclk_ns = pclk_of(design, test)
         plusargs = f"+test={test} +pclk_ns={pclk_ns} +hang={mode}"
         case_dir = work / case
         env = dict(os.environ, BENCH_RUNS=plusargs, BENCH_EXTRA_FILES="tests/bench/hang.sv")
