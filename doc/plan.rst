@@ -651,64 +651,64 @@ release:
      - ``sts_corr_ihp``
    * - ``spare_g01``
      - north
-     - 21.01, 105.84
-     - 21.71, 102.60
-     - 278.9, 1307.9
+     - 21.55, 105.30
+     - 24.95, 100.17
+     - 262.1, 1315.4
    * - ``spare_g02``
      - north
-     - 27.27, 104.49
-     - 27.65, 102.60
-     - 345.6, 1273.9
+     - 27.43, 103.41
+     - 30.40, 102.60
+     - 328.3, 1296.5
    * - ``spare_g03``
      - north
-     - 33.59, 98.82
-     - 33.59, 101.25
-     - 412.3, 1217.2
+     - 33.32, 101.25
+     - 35.86, 100.17
+     - 394.6, 1224.7
    * - ``spare_g04``
      - north
-     - 39.85, 102.33
-     - 39.53, 101.25
-     - 478.6, 1262.5
+     - 39.26, 102.33
+     - 41.31, 100.98
+     - 460.3, 1213.4
    * - ``spare_g05``
      - north
-     - 46.12, 99.09
-     - 45.41, 99.36
-     - 545.3, 1251.2
+     - 45.14, 99.36
+     - 46.76, 98.55
+     - 526.6, 1262.5
    * - ``spare_g06``
      - north
-     - 52.43, 104.76
-     - 51.35, 102.06
-     - 612.0, 1247.4
+     - 51.03, 101.25
+     - 52.22, 97.74
+     - 592.8, 1326.8
    * - ``spare_g07``
      - north
-     - 58.70, 103.95
-     - 57.29, 100.44
-     - 678.7, 1262.5
+     - 56.97, 102.33
+     - 57.62, 103.41
+     - 659.0, 1258.7
    * - ``spare_g08``
      - north
-     - 64.96, 98.28
-     - 63.23, 104.22
-     - 745.4, 1243.6
+     - 62.86, 103.68
+     - 63.07, 102.87
+     - 724.8, 1232.3
    * - ``spare_g09``
      - middle
-     - 15.39, 57.51
-     - 14.96, 58.05
-     - 182.9, 718.2
+     - 15.01, 57.78
+     - 15.17, 58.05
+     - 179.5, 691.7
    * - ``spare_g10``
      - middle
-     - 35.80, 50.76
-     - 35.42, 52.38
-     - 437.8, 623.7
+     - 35.42, 52.11
+     - 35.75, 50.76
+     - 435.4, 601.0
    * - ``spare_g11``
      - middle
-     - 56.27, 54.81
-     - 55.89, 52.65
-     - 693.1, 608.6
+     - 55.78, 52.65
+     - 56.32, 52.11
+     - 691.7, 608.6
    * - ``spare_g12``
      - middle
-     - 76.73, 58.05
-     - 76.36, 61.29
-     - 948.5, 718.2
+     - 76.14, 59.94
+     - 76.90, 60.75
+     - 948.0, 725.8
 
 Every spare's instance name, master, place and orientation, and the tie net
 of each tied input, are listed in ``doc/spares/sts_corr_<level>.txt``, a copy
