@@ -1,34 +1,34 @@
 name,figure,value
 sts_corr_asap7,bench_pulse_cycles,3
 sts_corr_asap7,bench_result_latency,14
-sts_corr_asap7,cell_area_um2,5679.6
+sts_corr_asap7,cell_area_um2,5688.42
 sts_corr_asap7,core_area_um2,10112.7
 sts_corr_asap7,die_area_um2,10553.6
-sts_corr_asap7,excepted_endpoints,474
+sts_corr_asap7,excepted_endpoints,476
 sts_corr_asap7,exceptions,13
-sts_corr_asap7,hold_slack_ns,0.005645
+sts_corr_asap7,hold_slack_ns,0.005225
 sts_corr_asap7,max_delays_ns,0.801
 sts_corr_asap7,period_ns,0.801
-sts_corr_asap7,power_mw,8.39894
-sts_corr_asap7,setup_slack_ns,0.021802
-sts_corr_asap7,synth_cells,32315
-sts_corr_asap7,timed_endpoints,40765
-sts_corr_asap7,wire_length_um,158023
+sts_corr_asap7,power_mw,8.5318
+sts_corr_asap7,setup_slack_ns,0.029953
+sts_corr_asap7,synth_cells,32019
+sts_corr_asap7,timed_endpoints,40737
+sts_corr_asap7,wire_length_um,153929
 sts_corr_asap7_1g5,bench_pulse_cycles,3
 sts_corr_asap7_1g5,bench_result_latency,14
-sts_corr_asap7_1g5,cell_area_um2,5776.77
+sts_corr_asap7_1g5,cell_area_um2,5742.09
 sts_corr_asap7_1g5,core_area_um2,10112.7
 sts_corr_asap7_1g5,die_area_um2,10553.6
-sts_corr_asap7_1g5,excepted_endpoints,474
+sts_corr_asap7_1g5,excepted_endpoints,476
 sts_corr_asap7_1g5,exceptions,13
-sts_corr_asap7_1g5,hold_slack_ns,0.001585
+sts_corr_asap7_1g5,hold_slack_ns,0.003203
 sts_corr_asap7_1g5,max_delays_ns,0.6677
 sts_corr_asap7_1g5,period_ns,0.6677
-sts_corr_asap7_1g5,power_mw,10.3866
-sts_corr_asap7_1g5,setup_slack_ns,0.005447
-sts_corr_asap7_1g5,synth_cells,32766
-sts_corr_asap7_1g5,timed_endpoints,40765
-sts_corr_asap7_1g5,wire_length_um,154440
+sts_corr_asap7_1g5,power_mw,10.1395
+sts_corr_asap7_1g5,setup_slack_ns,0.000243
+sts_corr_asap7_1g5,synth_cells,32918
+sts_corr_asap7_1g5,timed_endpoints,40737
+sts_corr_asap7_1g5,wire_length_um,155833
 sts_corr_asap7_1g5_eco,bench_pulse_cycles,3
 sts_corr_asap7_1g5_eco,bench_result_latency,14
 sts_corr_asap7_1g5_eco,cell_area_um2,5761.62
@@ -61,19 +61,19 @@ sts_corr_asap7_eco,timed_endpoints,40729
 sts_corr_asap7_eco,wire_length_um,155253
 sts_corr_ihp,bench_pulse_cycles,3
 sts_corr_ihp,bench_result_latency,14
-sts_corr_ihp,cell_area_um2,873385
+sts_corr_ihp,cell_area_um2,864210
 sts_corr_ihp,core_area_um2,1.54282e+06
 sts_corr_ihp,die_area_um2,1.59643e+06
-sts_corr_ihp,excepted_endpoints,474
+sts_corr_ihp,excepted_endpoints,476
 sts_corr_ihp,exceptions,13
-sts_corr_ihp,hold_slack_ns,0.032661
+sts_corr_ihp,hold_slack_ns,0.045806
 sts_corr_ihp,max_delays_ns,5.341
 sts_corr_ihp,period_ns,5.341
-sts_corr_ihp,power_mw,36.8733
-sts_corr_ihp,setup_slack_ns,0.510299
-sts_corr_ihp,synth_cells,38879
-sts_corr_ihp,timed_endpoints,40765
-sts_corr_ihp,wire_length_um,2.12717e+06
+sts_corr_ihp,power_mw,35.8897
+sts_corr_ihp,setup_slack_ns,0.401524
+sts_corr_ihp,synth_cells,39195
+sts_corr_ihp,timed_endpoints,40737
+sts_corr_ihp,wire_length_um,2.17652e+06
 sts_corr_ihp_eco,bench_pulse_cycles,3
 sts_corr_ihp_eco,bench_result_latency,14
 sts_corr_ihp_eco,cell_area_um2,858629
