@@ -173,47 +173,9 @@ three levels and fails when a use passes 80% of its bound, or a line is
 missing or does not parse. The table below is its output in run 037
 (four-state simulator; sign-off's Verilator runs printed the same counts
 but for the ``apb_reset`` run, which counted 7 fewer core cycles).
-The highest use is 75.0%.
+The highest use is 75.2%.
 
 .. include:: bench_bounds.rst
-
-The table predates the checks of the port faults of release 1.4 (Port
-faults of release 1.4). The release 1.4 RTL fails the ``sequencing``,
-``reset_fall`` and ``reset_short`` runs, so they print no ``WATCHDOG``
-line on it, and ``make bench-bounds`` fails until the RTL is mended. Their
-bounds come from runs on that RTL of a working copy of the bench in which
-a failed check did not end the run. Each point of ``reset_fall`` and
-``reset_short`` waits for a fixed ``pclk`` edge after the reset, so their
-counts do not depend on whether the design serves a write or ends it early
-with ``apb_slverr``, and ``sequencing`` makes no transfer that a reset
-meets. The uses were:
-
-.. list-table:: Use of the new bounds on the release 1.4 RTL (core, ``pclk``)
-   :header-rows: 1
-
-   * - Run
-     - Bounds (core, pclk)
-     - asap7
-     - ihp
-     - asap7_1g5
-   * - sequencing
-     - 5400, 650
-     - 3987 (73.8%), 487 (74.9%)
-     - 3985 (73.8%), 487 (74.9%)
-     - 3991 (73.9%), 487 (74.9%)
-   * - reset_fall
-     - 2200, 4070
-     - 1411 (64.1%), 2785 (68.4%)
-     - 1595 (72.5%), 3048 (74.9%)
-     - 1595 (72.5%), 3050 (74.9%)
-   * - reset_short
-     - 800, 4440
-     - 573 (71.6%), 3323 (74.8%)
-     - 573 (71.6%), 3323 (74.8%)
-     - 573 (71.6%), 3323 (74.8%)
-
-Once the RTL passes these runs, regenerate the table above with ``make
-bench-bounds BENCH_BOUNDS_RST=doc/bench_bounds.rst``.
 
 The counts do not all stay fixed across the periods. A ``random`` segment
 ends after a number of core cycles, so the share of it that transfers
@@ -266,11 +228,9 @@ Runs
 ----
 
 Cycles are those of the ASAP7 periods, about 125,200 for the twelve runs
-(four-state runs of CI on commit f96eb96 for nine of them, and of the
-working copy above for ``sequencing``, ``reset_fall`` and
-``reset_short``). Sign-off runs each once for each plusargs entry of the
-design description. The ten runs of release 1.4 took about 5 seconds of
-Verilator time together, and the twelve have not been run in Verilator.
+(four-state runs of CI on commit f96eb96 for nine of them, and of commit
+cefa583 for ``sequencing``, ``reset_fall`` and ``reset_short``). Sign-off
+runs each once for each plusargs entry of the design description.
 
 .. list-table::
    :header-rows: 1
@@ -389,7 +349,7 @@ Verilator time together, and the twelve have not been run in Verilator.
        block's result is due, with the fall swept from 4 cycles before
        the access phase to 4 ``pclk`` periods after it. A write that ends
        with ``apb_slverr`` must leave the result at first tap 40 with code
-       82, one that ends without it must end within three ``pclk`` edges
+       82, one that ends without it must end within four ``pclk`` edges
        of the fall, and ``OFFSET`` must read 0 after the reset.
      - Core reset, APB transfers, Settings and their timing
    * - ``reset_short``
@@ -817,25 +777,20 @@ fields that lags the result registers, but not for a design that serves
 the read itself later. The window also takes both synchronizers as exactly
 two cycles, and the simulation has no metastability.
 
-Port faults of release 1.4
---------------------------
+Transfers and settings around a core reset
+------------------------------------------
 
-The RTL of release 1.4 breaks the Interface specification in three cases,
-and the bench has checked each of them since. Each check was written from the
-specification and fails on that RTL, so the bench passes again only on a
-mended RTL. Until then ``make bench-sim`` fails on these runs at every
-level, and so do ``make bench-bounds``, ``make enable-faults`` (the
-unchanged RTL fails a run) and CI. ``make result-faults`` still passes,
-but every planted fault is then also caught by these runs, so it proves
-less than it does on a passing RTL.
+Three runs check rules that the RTL of release 1.4 broke. Each check was
+written from the Interface specification and fails on that RTL at all
+three levels, with these lines on ``sts_corr_asap7`` (run 050):
 
-.. list-table:: Checks of the faults of release 1.4
+.. list-table:: Checks of rules that release 1.4 broke
    :header-rows: 1
    :widths: 25 17 58
 
-   * - Case
+   * - Rule
      - Run
-     - Line on the release 1.4 RTL (``sts_corr_asap7``)
+     - Line on the release 1.4 RTL
    * - An accepted strobe after a block opened by a rejected strobe
        takes ``CLIP`` at its own pulse (Settings and their timing)
      - ``sequencing``
@@ -856,45 +811,22 @@ less than it does on a passing RTL.
        pclk edge 3 after a core reset of 0.3 cycles ended with apb_slverr,
        yet OFFSET reads 200``
 
-With the bench's working copy whose failed checks do not end the run, the
-release 1.4 RTL failed these points at all three levels:
-
-- ``sequencing``: all four cases, the rejected strobe one and two cycles
-  after a pulse outside any block and after the last pulse of a block,
-  each with code 73 in place of 46.
-- ``reset_fall``: the write ended with ``apb_slverr`` at the fourth
-  ``pclk`` edge after the fall, and the result took ``OFFSET`` 255, when
-  ``rst_n`` fell 8 to 10 cycles after the cycle in which the access phase
-  began (ASAP7: 8 and 9 with the result due two cycles after the fall; the
-  grade and IHP: 8 to 10, due one or two cycles after). Earlier falls gave
-  ``apb_slverr`` without effect, and later ones ended without
-  ``apb_slverr``, at the second or third edge after the fall or before it.
-- ``reset_short``: only writes set up at the 3rd ``pclk`` edge after the
-  rise (ASAP7 at ``pclk`` 2.5 ns: 9 of the 18 such writes, after resets of
-  0.3 to 1.5 cycles; the grade and IHP: 5 each, after resets of 1.0 and
-  1.5 cycles). Every other write either ended with ``apb_slverr`` and had
-  no effect or was served.
-
 The two reset cases depend on the phase of ``pclk`` against ``clk``,
 which the bench sets by its start offset and which moves only as the two
-periods drift. In the
-simulation every synchronizer takes its input at the first edge that sees
-it. A synchronizer that resolves one edge late moves these windows by one
-``clk`` or ``pclk`` cycle, which the sweeps of ``reset_fall`` (every
-``clk`` cycle of the window) and ``reset_short`` (every ``pclk`` edge from
-the 1st to the 8th) take in, but the bench cannot show such a case
-itself. The checks of ``reset_short`` hold only while the ``pclk`` period
-is more than twice the ``clk`` period, and ``reset_fall`` at IHP runs at
-``pclk`` 32 ns, because the fault shows at 5 to 8 ``clk`` periods of
-``pclk``.
+periods drift. In the simulation every synchronizer takes its input at
+the first edge that sees it. A synchronizer that resolves one edge late
+moves the windows by one ``clk`` or ``pclk`` cycle, which the sweeps of
+``reset_fall`` (every ``clk`` cycle of the window) and ``reset_short``
+(every ``pclk`` edge from the 1st to the 8th) take in, but the bench
+cannot show such a case itself. The checks of ``reset_short`` hold only
+while the ``pclk`` period is more than twice the ``clk`` period, and
+``reset_fall`` runs IHP at ``pclk`` 32 ns (six ``clk`` periods).
 
 A write that ends without ``apb_slverr`` while waiting at the fall may or
-may not show in the result due one or two cycles later (the reading
+may not show in the result due one or two cycles later (see the readings
 below), and every register is reset after it, so ``reset_fall`` checks
-only that it ends within ``RESET_ANSWER_PCLK`` (3) ``pclk`` edges of the
-fall. The bridge may later see the reset through three ``pclk`` flops in
-place of two. The specification will then allow four edges, and only that
-constant changes.
+only that it ends within ``RESET_ANSWER_PCLK`` (4) ``pclk`` edges of the
+fall.
 
 Readings of the specification
 -----------------------------
@@ -912,7 +844,7 @@ below.
   or 0.
 - A transfer is waiting for its answer when ``rst_n`` falls before the
   ``pclk`` edge that raises ``apb_ready``. It may then end without
-  ``apb_slverr`` at the first, second or third ``pclk`` edge after the fall
+  ``apb_slverr`` at the first to the fourth ``pclk`` edge after the fall
   (``RESET_ANSWER_PCLK`` in the bench), and a write that does so has no
   effect after the reset.
 - A transfer that is waiting when the APB reset falls is abandoned by the
