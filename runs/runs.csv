@@ -117,3 +117,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-24,asap7,049_release,cedb32e,signoff,0.021802,0,0.005645,0,0,5679.6,34981,release 1.4 in a clean clone with the lock beside it: make signoff RELEASE=1 38 of 38 steps; SIGNOFF PASS; lock pass; faults 17 of 17; layouts equal run 047's; spare check pass; pins equal release 1.3; IR row worst 1.17%; handset 7.36 mW
 2026-12-24,ihp,049_release,cedb32e,signoff,0.510299,0,0.032661,0,0,873385.0,46911,release 1.4; SIGNOFF PASS with the kit's extra DRC rules; lock pass; faults 17 of 17; spare check pass; pins equal release 1.3
 2026-12-24,asap7_1g5,049_release,cedb32e,signoff,0.005447,0,0.001585,0,0,5776.8,35732,release 1.4; SIGNOFF PASS; lock pass; faults 17 of 17; spare check pass; pins equal release 1.3; IR row worst 0.96%; handset 9.30 mW
+2026-12-25,asap7,050_port_faults,dca7185,signoff,0.029953,0,0.005225,0,0,5688.4,34734,mended RTL (CLIP after a dropped block; writes around a core reset); make signoff RECORD=1; SIGNOFF PASS; lock pass; faults 17 of 17; floorplan check failed on the old spare list and passed on the new one
+2026-12-25,ihp,050_port_faults,dca7185,signoff,0.401524,0,0.045806,0,0,864209.6,46219,mended RTL; Metal4 global-route reserve 10%; SIGNOFF PASS; lock pass; faults 17 of 17; floorplan check passed on the new spare list
+2026-12-25,asap7_1g5,050_port_faults,dca7185,signoff,0.000243,0,0.003203,0,0,5742.1,35427,mended RTL; SIGNOFF PASS with setup +0.24 ps; lock pass; faults 17 of 17; floorplan check passed on the new spare list
