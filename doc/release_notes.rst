@@ -4,6 +4,133 @@ Release notes
 Each release of the block below names its commit and the release run
 whose figures it gives. The record of every run is kept in ``runs/``.
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ce106ef, for the same three sign-off levels as
+release 1.4. It mends three faults of release 1.4 at the block's ports
+and lays out every level again from synthesis:
+
+- A block started by an accepted strobe that drops a block opened by a
+  rejected strobe was clipped at the dropped block's ``CLIP``. A rejected
+  strobe now makes the lanes store ``CLIP`` as the block level at the end
+  of the running pulse, and an accepted strobe always takes the lanes'
+  copy of ``CLIP``.
+- A write that the core served around the fall of ``rst_n`` could end
+  with ``apb_slverr`` and still act. The register file now serves nothing
+  from the fall until its reset has released, the answer has no reset and
+  falls only with the request, and the bridge takes the answer ahead of
+  the core-down flag, which it sees through three ``pclk`` flops. A
+  transfer served before the fall therefore ends within four ``pclk``
+  cycles of it (Interface specification, Resets, Core reset).
+- After a core reset shorter than about three ``clk`` cycles, an early
+  write could end with ``apb_slverr`` and still act. The core-up flag now
+  falls at once with ``rst_n`` and stays low until the core is up.
+
+The ports, registers, latency and throughput are those of release 1.4.
+The bench has two new runs and a new case in ``sequencing``, which fail
+on release 1.4's RTL and pass on release 1.5's at every level (run 050).
+The interface specification and the integration notes also state nine
+rules that they had left open, among them that the ``pclk`` period must
+be more than twice the ``clk`` period. IHP's global route keeps 10% of
+Metal4 free in place of 15%, because the new netlist left two tracks of
+overflow over the combiner. The spare groups aim at the slots of release
+1.4, and their places follow the new netlist (``doc/spares/``). Each
+level's LEF pins and outline equal its release 1.3 LEF.
+
+The record run is run 050 (``runs/050_port_faults.rst``), and the release
+run is run 051 (``runs/051_release.rst``). Run 051 ran ``make signoff
+RELEASE=1`` in a clean clone of ce106ef beside the locked files, and gave
+``SIGNOFF PASS`` on all three levels with 38 of 38 steps passing, in
+7,160 s. The lock check passed on every level. The layouts equal those of
+run 050 byte for byte. The release run left out IHP's extra DRC rules, as
+sign-off does for a release of over 10,000 cells, and the record run 050
+ran them and passed. ``make handoff``, ``make handoff-faults``, ``make
+ir-row`` and ``make power-handset`` ran in the same clone, and ASAP7's DRC
+passed on seeds 2 to 7 of both ASAP7 levels, which with the default draw
+reached 108 of 120 windows of each.
+
+Figures of the release run (worst of every mode and corner; the clock
+figures are the project's clock report on the routed layout at the slow
+corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ASAP7
+     - Grade
+     - IHP
+   * - Setup and hold slack
+     - +30.0 ps, +5.2 ps
+     - +0.24 ps, +3.2 ps
+     - +0.402 ns, +0.046 ns
+   * - Clock insertion, skew, port register spread
+     - 297, 28, 3.8 ps
+     - 294, 28, 4.8 ps
+     - 2.06, 0.22, 0.023 ns
+   * - Static IR drop, alone and worst of a row of four
+     - 1.23%, 1.24%
+     - 1.00%, 1.00%
+     - 0.12%
+   * - Power, workload and handset rate
+     - 8.53 mW, 7.51 mW
+     - 10.14 mW, 9.10 mW
+     - 35.89 mW
+   * - Utilization, placed cells, SLVT share
+     - 56.6%, 34,734, 0%
+     - 57.1%, 35,427, 3.2%
+     - 56.0%, 46,219
+   * - Pair: port slack against the views, flat setup and hold
+     - 3.0 ps; +25.1 ps, +7.0 ps
+     - 5.5 ps; +21.9 ps, +6.6 ps
+     - 8 ps; +0.398 ns, +0.052 ns
+   * - Coverage (line, branch) and mutants (all, control)
+     - 99.8%, 98.8%; 100%, 100%
+     - the same
+     - the same
+
+Against release 1.4 ASAP7's setup slack rose from +21.8 to +30.0 ps, the
+grade's fell from +5.4 to +0.24 ps and IHP's from +0.510 to +0.402 ns,
+and hold stayed positive at every level.
+
+These items were open or unchecked at release 1.5:
+
+- ASAP7's DRC reads 36 of 120 windows in each run. The default draw and
+  seeds 2 to 7 left 12 windows of each ASAP7 level undrawn (run 051).
+- Sign-off's DRC runs without the density rules, its default for a block.
+  The block holds filler cells but no metal fill and no decoupling cells,
+  so density and decoupling are left to the chip.
+- The grade's setup margin is +0.24 ps at sign-off.
+- The simulation has no metastability, so no run shows a synchronizer
+  that resolves one edge late. The bridge's third flop on the core-down
+  path is there for that case and is argued from the timing alone.
+- The testbench accepts a ``RESULT`` read over a window that ends up to
+  three cycles after the cycle that served it.
+- The spare groups are made in the scan stitch step, the first step after
+  global placement (design review, F3), and a metal-only change that uses
+  them has not been tried.
+- The hand mutants of earlier releases were not run again; sign-off's own
+  mutants (100%, 100%) were.
+- The watchdog bounds fit the three levels' periods (75.2% at most), and
+  a faster ``pclk`` needs them checked again. ``make bench-hang`` runs in
+  the four-state simulator alone.
+- The ASAP7 timer term for gate inputs that switch together is still on
+  in the flow's own timing.
+- A two-state start with every register at 1 fires the assertion in
+  ``corr_combine`` at time 0.
+- The pair's port slack compares the views and does not judge the
+  budgets.
+- The hand-off constraints name one reference register for each clock,
+  while sign-off picks one for each corner.
+- The handset's power has no goal, and the south sample and clip
+  registers load on every cycle.
+- On release 1.0's layout, 83 unused full-adder carry outputs on ASAP7
+  had no parasitics in the hand-off SPEF. They were not counted again
+  since.
+- The integration notes give figures of older runs outside their
+  release 1.4 section.
+
 Release 1.4
 -----------
 

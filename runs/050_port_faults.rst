@@ -383,6 +383,6 @@ What was not run
 - No synchronizer resolves late in simulation, so the bridge's third
   flop, which is there for an answer that resolves one ``pclk`` edge
   late, is argued from the timing above and not shown by a run.
-- ASAP7's DRC ran only with the default draw of 36 of 120 windows on these
-  layouts (no further seeds).
+- ASAP7's DRC ran only with the default draw of 36 of 120 windows in this
+  run. Seeds 2 to 7 ran beside the release run 051.
 - The hand mutants of earlier releases were not run.

@@ -120,3 +120,6 @@ date,kit,run,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells
 2026-12-25,asap7,050_port_faults,dca7185,signoff,0.029953,0,0.005225,0,0,5688.4,34734,mended RTL (CLIP after a dropped block; writes around a core reset); make signoff RECORD=1; SIGNOFF PASS; lock pass; faults 17 of 17; floorplan check failed on the old spare list and passed on the new one
 2026-12-25,ihp,050_port_faults,dca7185,signoff,0.401524,0,0.045806,0,0,864209.6,46219,mended RTL; Metal4 global-route reserve 10%; SIGNOFF PASS; lock pass; faults 17 of 17; floorplan check passed on the new spare list
 2026-12-25,asap7_1g5,050_port_faults,dca7185,signoff,0.000243,0,0.003203,0,0,5742.1,35427,mended RTL; SIGNOFF PASS with setup +0.24 ps; lock pass; faults 17 of 17; floorplan check passed on the new spare list
+2026-12-25,asap7,051_release,ce106ef,signoff,0.029953,0,0.005225,0,0,5688.4,34734,release 1.5 in a clean clone with the lock beside it: make signoff RELEASE=1 38 of 38 steps; SIGNOFF PASS; lock pass; record pass; layouts equal run 050's; IR row worst 1.24%; handset 7.51 mW; DRC seeds 2 to 7 pass
+2026-12-25,ihp,051_release,ce106ef,signoff,0.40152,0,0.045806,0,0,864209.6,46219,release 1.5; SIGNOFF PASS without the kit's extra DRC rules (release of over 10000 cells); lock pass; record pass
+2026-12-25,asap7_1g5,051_release,ce106ef,signoff,0.000243,0,0.003203,0,0,5742.1,35427,release 1.5; SIGNOFF PASS; lock pass; record pass; IR row worst 1.00%; handset 9.10 mW; DRC seeds 2 to 7 pass
