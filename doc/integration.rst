@@ -107,10 +107,12 @@ groups of spare cells in each layout. Each level keeps the outline and the
 LEF pins (names, directions, layers, shapes and places) of release 1.3,
 which ``make pins-release`` compares with release 1.3's LEF, so you can
 exchange the views without moving a wire. The Liberty views, GDS, netlists
-and SPEF are rebuilt, so read them as new views. Release 1.4's own figures
-are given in the README and in the release notes for its release run
-(run 049). Figures in the other sections of these notes are from the runs
-that they name.
+and SPEF are rebuilt, so read them as new views. Release 1.5 lays out every
+level again after changes to the RTL behind the APB bridge and the clip
+levels, with the same outline and LEF pins, and with the spare groups at
+new places. Release 1.5's own figures are given in the README and in the
+release notes for its release run (run 051). Figures in the other sections
+of these notes are from the runs that they name.
 
 A later change that fits the spare cells can be made in metal and via
 layers alone, so that the base layers (wells, implants, diffusion, gate and
